@@ -80,6 +80,7 @@
       "+test=random_2 +seed=2",
       "+test=conflict",
       "+test=fillrdout",
+      "+test=fillorder",
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",

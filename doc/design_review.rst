@@ -67,3 +67,28 @@ The architecture plan was reviewed before design work began, by reviewers who ha
      - A dependent back-to-back SIMD16 stream has no spare cycle, so the throughput figure could read 17 with dependencies in the full-load stream.
      - The full-load stream is independent instructions. The write-pending clear is defined at the merge-register load and moves with any added stage.
      - ``test=workload`` (its ``simd16_interval_cycles`` figure), the dependent chain in ``test=random_1``
+
+Cases from a second reading of the plan
+---------------------------------------
+
+A second reading of the plan against the statement of work raised two more cases after the RTL was written. Both held for the plan as written. The RTL already handled both, so no RTL change followed, and the specification now states the fill rule that the first case needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-12
+     - high
+     - Only a read-out sets read-pending. A SIMD16 FMA with c = r4 reads pairs 4 to 7 about 8 to 14 cycles after it issues, and a fill of r4 quad 1 accepted two cycles after the issue writes its rows meanwhile. Channels 8 to 15 then combine the new r4 with the old r5, and rows delayed by result writes change only some channels.
+     - The fill buffer holds a beat while the operation in the sequencer is still reading the beat's register pair in that quad as a source, so every channel of the quad sees the beat or none does. The fill paragraph of the specification states the rule.
+     - ``test=fillorder`` (races 1 to 12: fills of r4, r5, a source a and a source b register taken 1 to 13 cycles after the dispatch, with and without competing result writes; every beat of a race must follow one serial order)
+   * - DR-13
+     - high
+     - With ``fill_ready`` from a flop, a second fill (r20) can be accepted into a skid entry while the first (r10) waits in the buffer on a write-pending bit. The issue check looks only at the buffer, so an FMA dispatched after that acceptance reads the old r20, and one that writes r20 is later overwritten by the fill.
+     - The fill port has no skid entry. ``fill_ready`` falls in the cycle after every transfer and rises only when the port register is empty and the buffer will be empty, and the issue check compares the head of the queue with both the port register and the buffer.
+     - ``test=fillorder`` (races 13 and 14: fill B held on the port behind fill A, then a reader and a writer of r20 dispatched right after B's transfer), the testbench's three-cycle fill spacing check in every run

@@ -363,7 +363,7 @@ Completion
 Fill
 ----
 
-A fill beat writes register ``fill_reg`` of the eight channels of quad ``fill_quad``: channel ``8 × fill_quad + k`` receives ``fill_data[32k+31:32k]``. Fill beats are written in the order in which they were accepted. ``fill_ready`` is low while the fill buffer or the fill port register is occupied, while the core domain is in reset or being released from it, and while ``CTRL.FILL_EN`` is 0. The port takes at most one beat every three cycles. A beat waits in the buffer while its register and quad are write-pending or read-pending, and it then writes its four rows as the bank write ports come free from result writes. A beat that waits for nothing is written within 16 cycles of its transfer.
+A fill beat writes register ``fill_reg`` of the eight channels of quad ``fill_quad``: channel ``8 × fill_quad + k`` receives ``fill_data[32k+31:32k]``. Fill beats are written in the order in which they were accepted. ``fill_ready`` is low while the fill buffer or the fill port register is occupied, while the core domain is in reset or being released from it, and while ``CTRL.FILL_EN`` is 0. The port takes at most one beat every three cycles. A beat waits in the buffer while its register and quad are write-pending or read-pending, and while an issued arithmetic operation that has an active channel in that quad is still reading the register's pair as a source. It then writes its four rows as the bank write ports come free from result writes, so an operation never sees some rows of a beat and not others. A beat that waits for nothing is written within 16 cycles of its transfer.
 
 Read-out
 --------

@@ -113,7 +113,7 @@ Each result is written as two half writes in one cycle. The low word goes to ban
 Scoreboard
 ----------
 
-Each FP64 register pair and quad has a write-pending bit (64 pairs by 2 quads). Read-pending is held as one tracked register and quad mask, because only one read-out can be between its issue and its row reads at a time. An arithmetic instruction checks, at issue, the registers that it reads and writes in each quad where it has an active channel, and it then sets write-pending for its destination pair in those quads. Write-pending clears when the last channel slot of the quad loads the writeback merge register, so a read address registered in the next cycle samples the bank after the write. A read-out sets read-pending for its register in each quad it reads, and the bit clears when the rows of that quad have been read. The issue check also compares with the fill buffer and the fill port register, so a fill accepted no later than an instruction is always ordered before it.
+Each FP64 register pair and quad has a write-pending bit (64 pairs by 2 quads). Read-pending is held as one tracked register and quad mask, because only one read-out can be between its issue and its row reads at a time. An arithmetic instruction checks, at issue, the registers that it reads and writes in each quad where it has an active channel, and it then sets write-pending for its destination pair in those quads. Write-pending clears when the last channel slot of the quad loads the writeback merge register, so a read address registered in the next cycle samples the bank after the write. A read-out sets read-pending for its register in each quad it reads, and the bit clears when the rows of that quad have been read. The issue check also compares with the fill buffer and the fill port register, so a fill accepted no later than an instruction is always ordered before it. In the other direction, the fill buffer holds a beat while the instruction in the sequencer still reads the beat's pair in that quad, so an instruction sees all four rows of a beat or none of them (DR-12).
 
 Every wait is on something that has already issued or been accepted, so nothing can deadlock. An instruction with no active channel sets no bit and still completes.
 

@@ -18,7 +18,10 @@ This is what makes the order on the ports deterministic.
                         testbench may put random idle cycles (by its seed) before it raises disp_valid,
                         except in the workload run.
     0x02 FILL           Offers one fill beat with fill_reg = word[262:256], fill_quad = word[263] and
-                        fill_data = data, and finishes at the transfer.
+                        fill_data = data, and finishes at the transfer. When argument[0] is 1 the
+                        testbench prints the cycles to this transfer from the previous fill transfer,
+                        the last dispatch transfer and the last completion, and how long fill_valid
+                        was held.
     0x03 EXPECT_RDOUT   Appends one beat to the in-order queue of expected read-out beats. Its fields are
                         tag = word[263:256], reg = word[270:264], quad = word[271], last = word[272] and
                         the data. The beats of a read-out are placed before its DISP.
@@ -43,17 +46,24 @@ This is what makes the order on the ports deterministic.
     0x0C RDOUT_PATTERN  Sets the rdout_ready pattern from argument[7:0]: 0 always high, 1 toggling every
                         cycle, 2 rising one cycle after rdout_valid, 3 low for argument[47:16] cycles
                         and then high, 4 random by seed.
+    0x0D EXPECT_OTHER   Gives other data that the read-out beat queued last may carry instead of its
+                        own, and a group number in argument[7:0]. Every beat of one group must carry
+                        its own data, or every one the other data.
     0xFF END
 
 Every expected beat and flag comes from the transaction model in leman_model.py, which executes the
 fills, operations and read-outs in script order. A fill of a register that an earlier operation reads
 or writes is placed only after a WAIT_CMPL of that operation, and no register is read after a core
 reset that the reset may have left half written unless it has been filled again, because the
-interface specification leaves those orders and values open. The EXPECT_CMPL of the operation
-dispatched right after a core reset is placed before the CORE_RESET, so that the DISP is the next
-command. That expectation is not optional and survives the reset.
+interface specification leaves those orders and values open. The exception is a race (Builder.race),
+in which a fill follows the dispatch of an operation that reads or writes the filled register. The
+model then also executes the fill ahead of the operation, and a read-out whose beat differs between
+the two orders accepts both through EXPECT_OTHER, in one group for the race. The EXPECT_CMPL of the
+operation dispatched right after a core reset is placed before the CORE_RESET, so that the DISP is
+the next command. That expectation is not optional and survives the reset.
 """
 import argparse
+import copy
 import os
 import random
 import sys
@@ -78,6 +88,7 @@ APB_RESET = 0x09
 MEASURE_START = 0x0A
 MEASURE_STOP = 0x0B
 RDOUT_PATTERN = 0x0C
+EXPECT_OTHER = 0x0D
 END = 0xFF
 
 MODES = (RNE, RTZ, RDN, RUP)
@@ -130,6 +141,8 @@ class Builder:
         self.optional = False      # operations may be dropped by a coming core reset
         self.in_window = False
         self.unsettled = []        # fills that may still sit in the fill buffer
+        self.other = None          # the model in the other order of a race
+        self.group = 0
 
     # TAGS AND WAITS
     def _outstanding_tag(self, tag):
@@ -192,11 +205,15 @@ class Builder:
     def op(self, opcode, a=0, b=0, c=0, dst=0, mask=0xFFFF, simd16=1, rm=RNE, reserved=0, tag=None):
         operation = self._operation(opcode, a, b, c, dst, mask, simd16, rm, reserved, tag)
         outcome = self.unit.dispatch(operation)
-        for beat in outcome.beats:
+        other = self.other.dispatch(operation) if self.other is not None else outcome
+        assert other.flags == outcome.flags, "flags of tag %d depend on the order of the race" % outcome.tag
+        for beat, other_beat in zip(outcome.beats, other.beats):
             assert not self.in_window, "read-out inside the measured window"
             self.script.emit(EXPECT_RDOUT,
                              word=beat.tag | beat.register << 8 | beat.quad << 15 | beat.last << 16,
                              data=beat.data)
+            if other_beat.data != beat.data:
+                self.script.emit(EXPECT_OTHER, argument=self.group, data=other_beat.data)
         self.script.emit(EXPECT_CMPL, word=outcome.tag | outcome.flags << 8 | int(self.optional) << 12)
         self._dispatch(operation)
         return outcome
@@ -226,7 +243,7 @@ class Builder:
         self.read(register | 1, simd16)
 
     # FILLS
-    def fill(self, register, quad, data):
+    def fill(self, register, quad, data, log=False):
         assert not self.in_window, "fill inside the measured window"
         touching = [record for record in self.outstanding if register in record.touches]
         arithmetic = [record for record in touching if record.arithmetic]
@@ -235,7 +252,12 @@ class Builder:
         for record in touching:
             if not record.arithmetic and record in self.outstanding:
                 self.wait_cmpl(record.operation.tag)
-        self.script.emit(FILL, word=register | quad << 7, data=data)
+        if self.other is not None:
+            self.other.fill(register, quad, data)
+        self._fill(register, quad, data, log)
+
+    def _fill(self, register, quad, data, log):
+        self.script.emit(FILL, argument=int(log), word=register | quad << 7, data=data)
         self.script.counts["fill"] += 1
         self.script.cycles += 1
         self.unit.fill(register, quad, data)
@@ -249,6 +271,39 @@ class Builder:
                 for k in range(8):
                     data |= (values[8 * quad + k] >> (32 * half) & 0xFFFFFFFF) << (32 * k)
                 self.fill((register & ~1) + half, quad, data)
+
+    # RACES
+    def race(self, opcode, a, b, c, dst, fill, gap, **fields):
+        """An operation, then gap cycles after its dispatch a fill of a register that it reads or writes.
+
+        The script order puts the operation first. A second model executes the fill first, and the
+        read-outs accept either order until end_race(), all beats of one race in the same order.
+        """
+        assert self.other is None and not self.optional
+        register, quad, data = fill
+        self.group += 1
+        assert self.group < 256
+        self.other = copy.deepcopy(self.unit)
+        self.other.fill(register, quad, data)
+        self.op(opcode, a, b, c, dst, **fields)
+        if gap:
+            self.wait_cycles(gap)
+        self._fill(register, quad, data, log=True)
+
+    def differing(self, register, quad):
+        """Channels of one register and quad that differ between the two orders of the race."""
+        mine, other = self.unit.registers, self.other.registers
+        return [channel for channel in range(8 * quad, 8 * quad + 8)
+                if mine.value[channel][register] != other.value[channel][register]]
+
+    def end_race(self):
+        """Forget every register whose value depends on the order, so that nothing reads it unfilled."""
+        mine, other = self.unit.registers, self.other.registers
+        for channel in range(model.CHANNELS):
+            for register in range(model.REGISTERS):
+                if mine.value[channel][register] != other.value[channel][register]:
+                    mine.forget(channel, register)
+        self.other = None
 
     # RESETS AND CONTROL
     def core_reset(self, ns=60, first=None):
@@ -932,6 +987,94 @@ def fillrdout():
     return builder.end()
 
 
+# FILL ORDER
+RACE_GAPS = (0, 1, 2, 6, 9, 12)
+
+
+def half_beat(values, half, quad):
+    return sum((values[8 * quad + k] >> (32 * half) & 0xFFFFFFFF) << (32 * k) for k in range(8))
+
+
+def source_race(builder, register, gap, stream=False):
+    """FMADD r6 = r0 * r2 + r4 with a fill of one of its source registers in quad 1 gap cycles after
+    its dispatch, then an FMUL that reads the filled pair.
+
+    fillorder runs without random gaps, so the fill transfer comes exactly gap + 1 cycles after the
+    dispatch transfer. With gaps 0 to 12 it is taken before the FMADD issues, as it issues, and while it
+    reads pairs 4 to 7. From an empty queue the FMADD has issued before a fill with gap 1 or more is
+    taken, so the model's order (operation first) is expected there, but the ports do not show the issue
+    and the specification leaves a fill between dispatch and completion free. Either serial order is
+    therefore accepted, as long as every channel of the quad and both halves of r6 follow the same one.
+    The FMUL is dispatched after the fill transfer and must see the fill in every channel.
+
+    The stream variant dispatches the FMADD 15 cycles behind an independent one, so it issues as
+    soon as the first has read its operands, and result writes hold the bank write ports while the
+    fill's rows are due.
+    """
+    rng = builder.rng
+    builder.settle()
+    if stream:
+        builder.op(FMADD, 8, 10, 12, 22)
+        builder.wait_cycles(14)
+    data = half_beat(normal_values(rng), register & 1, 1)
+    builder.race(FMADD, 0, 2, 4, 6, (register, 1, data), gap)
+    builder.op(FMUL, register & ~1, 14, 0, 18)
+    assert len(set(builder.differing(6, 1) + builder.differing(7, 1))) == 8
+
+    builder.wait_idle()
+    builder.read_pair(6)
+    builder.read(register)
+    builder.read_pair(18)
+    builder.end_race()
+    fill_registers(builder, [register & ~1])
+
+
+def held_fill(builder, reader):
+    """FMADD r10 = r0 * r2 + r4, a fill of r10 quad 1 that waits in the fill buffer for its result, and
+    a fill of r20 quad 0 offered right behind it. The operation dispatched after the second transfer
+    reads r20 or writes it, and is ordered after that fill. The first fill races with the FMADD, and
+    the read-out of r10 behind the second fill must agree with the last one on the order taken."""
+    rng = builder.rng
+    builder.settle()
+    builder.race(FMADD, 0, 2, 4, 10, (10, 1, rng.getrandbits(256)), gap=1)
+    assert len(builder.differing(10, 1)) == 8
+    builder.fill(20, 0, half_beat(normal_values(rng), 0, 0), log=True)
+    if reader:
+        builder.op(FMADD, 20, 2, 8, 22)
+        builder.read(20)
+        builder.read(10)
+    else:
+        builder.op(FMADD, 12, 2, 8, 20)
+
+    builder.wait_idle()
+    builder.read_pair(10)
+    builder.read_pair(20)
+    if reader:
+        builder.read_pair(22)
+    builder.end_race()
+
+
+def fillorder():
+    builder = Builder("fillorder", "fills that meet an issued operation, and a fill offered behind a held one",
+                      seed=0x5EED0008)
+    fill_registers(builder, range(0, 32, 2))
+
+    # fill of a source while the operation reads
+    for gap in RACE_GAPS:
+        source_race(builder, 4, gap)
+    source_race(builder, 5, 1)
+    source_race(builder, 5, 9)
+    source_race(builder, 0, 1)
+    source_race(builder, 3, 2)
+    source_race(builder, 4, 1, stream=True)
+    source_race(builder, 4, 9, stream=True)
+
+    # second fill behind one that waits for a result
+    held_fill(builder, reader=True)
+    held_fill(builder, reader=False)
+    return builder.end()
+
+
 # CORE RESET
 def reset_traffic(builder, sources, destinations, count, full=False):
     rng = builder.rng
@@ -1021,7 +1164,7 @@ def apb_reset():
 
 
 SCRIPTS = (workload, partial, partial_upper, partial_alt, idle, ieee, random_1, random_2, conflict,
-           fillrdout, core_reset, apb_reset)
+           fillrdout, fillorder, core_reset, apb_reset)
 
 
 def main():

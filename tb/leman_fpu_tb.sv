@@ -16,6 +16,7 @@ module leman_fpu_tb;
     localparam [7:0] CMD_MEASURE_START = 8'h0A;
     localparam [7:0] CMD_MEASURE_STOP  = 8'h0B;
     localparam [7:0] CMD_RDOUT_PATTERN = 8'h0C;
+    localparam [7:0] CMD_EXPECT_OTHER  = 8'h0D;
     localparam [7:0] CMD_END           = 8'hFF;
 
     // LIMITS AND TIMING
@@ -29,6 +30,7 @@ module leman_fpu_tb;
     localparam integer STATUS_LAG       = 4;        // APB cycles from the core to STATUS
     localparam integer QUEUE_DEPTH      = 4;
     localparam integer SIMD16_LIMIT     = 16;
+    localparam integer FILL_SPACING     = 3;        // fewest cycles between fill transfers
     localparam integer MAX_FAILURES     = 10;
     localparam real    SAMPLE_SKEW      = 0.05;     // ns before each rising edge
     localparam real    APB_PERIOD       = 10.0;
@@ -170,6 +172,8 @@ module leman_fpu_tb;
 
     beat_t       beat_queue [$];
     reg [255:0]  beat_other [$];          // data also allowed for the beat at the same place
+    reg [7:0]    beat_group [$];          // race whose order decides between the two, 0 for none
+    reg [1:0]    group_choice [0:255];    // 0 not seen yet, 1 own data, 2 other data
     reg [7:0]    order_tags [$];          // outstanding operations in dispatch order
     longint      order_seqs [$];
     reg [7:0]    arith_tags [$];
@@ -196,6 +200,10 @@ module leman_fpu_tb;
     longint      core_cycle;
     longint      last_fill_cycle;
     real         last_fill_time;
+    longint      last_disp_cycle;
+    longint      last_cmpl_cycle;
+    longint      fill_offer_cycle;        // last cycle before fill_valid rose
+    bit          fill_logged;             // print the next fill transfer
     bit          fills_written;           // fill_ready seen high since the last fill transfer
     bit          core_checks_on;
     bit          core_pin_high;
@@ -514,16 +522,36 @@ module leman_fpu_tb;
     task automatic note_beat(input beat_t beat);
         beat_t      expected;
         reg [255:0] other;
+        reg [7:0]   group;
         if (beat_queue.size() == 0) begin
             fail({"unexpected read-out beat: ", describe_beat(beat)});
         end else begin
             expected = beat_queue.pop_front();
             other = beat_other.pop_front();
-            if (beat != expected && !(beat[271:256] == expected[271:256] && beat.data == other))
+            group = beat_group.pop_front();
+            if (beat[272:256] != expected[272:256] || (beat.data != expected.data && beat.data != other))
                 fail({"read-out beat ", describe_beat(beat), ", expected ", describe_beat(expected)});
+            else if (group != 8'd0 && other != expected.data)
+                note_order(group, beat.data == expected.data ? 2'd1 : 2'd2, beat);
         end
         if (beat.last)
             tag_last_beat[beat.tag] = core_cycle;
+    endtask
+
+    function automatic string order_name(input [1:0] choice);
+        return choice == 2'd1 ? "script order (operation first)" : "swapped order (fill first)";
+    endfunction
+
+    task automatic note_order(input [7:0] group, input [1:0] choice, input beat_t beat);
+        if (group_choice[group] == 2'd0) begin
+            group_choice[group] = choice;
+            $display("race %0d: %s, first seen on tag %0d reg %0d quad %0d",
+                     group, order_name(choice), beat.tag, beat.number, beat.quad);
+        end else if (group_choice[group] != choice) begin
+            fail({$sformatf("race %0d: read-out beat in the %s, earlier beats in the %s: ",
+                            group, order_name(choice), order_name(group_choice[group])),
+                  describe_beat(beat)});
+        end
     endtask
 
     // A fill may be ordered ahead of anything still waiting in the queue, so only the queue bound
@@ -531,6 +559,17 @@ module leman_fpu_tb;
     task automatic note_fill;
         integer   i;
         reg [7:0] tag;
+        string    line;
+        if (core_cycle - last_fill_cycle < FILL_SPACING)
+            fail($sformatf("fill of r%0d quad %0d taken %0d cycles after the previous fill",
+                           fill_reg, fill_quad, core_cycle - last_fill_cycle));
+        if (fill_logged) begin
+            line = $sformatf("fill r%0d quad %0d taken %0d cycles after the previous fill, %0d after the last dispatch,",
+                             fill_reg, fill_quad, core_cycle - last_fill_cycle, core_cycle - last_disp_cycle);
+            $display("%s %0d after the last completion, fill_valid held %0d cycles",
+                     line, core_cycle - last_cmpl_cycle, core_cycle - fill_offer_cycle - 1);
+        end
+        fill_logged = 1'b0;
         last_fill_cycle = core_cycle;
         last_fill_time = $realtime + SAMPLE_SKEW;
         fills_written = 1'b0;
@@ -709,10 +748,14 @@ module leman_fpu_tb;
             fills_written = 1'b1;
         if (rdout_fire)
             note_beat(beat_now);
-        if (cmpl_valid)
+        if (cmpl_valid) begin
             note_completion(cmpl_tag, cmpl_flags);
-        if (disp_fire)
+            last_cmpl_cycle = core_cycle;
+        end
+        if (disp_fire) begin
             note_dispatch(disp_op);
+            last_disp_cycle = core_cycle;
+        end
         count_outstanding(cmpl_valid, disp_fire);
         advance_anchor();
         check_watchdogs();
@@ -855,6 +898,7 @@ module leman_fpu_tb;
         fill_quad = quad;
         fill_data = data;
         fill_valid = 1'b1;
+        fill_offer_cycle = core_cycle;
         waited = 0;
         forever begin
             @(negedge clk_core);
@@ -916,6 +960,7 @@ module leman_fpu_tb;
     task automatic expect_beat(input [7:0] tag, input [6:0] register, input quad, input last, input [255:0] data);
         beat_queue.push_back({last, quad, register, tag, data});
         beat_other.push_back(data);
+        beat_group.push_back(8'd0);
     endtask
 
     // For a fill whose order against the read-out is free, every channel of the quad must show the
@@ -924,6 +969,16 @@ module leman_fpu_tb;
                                       input [255:0] data, input [255:0] other);
         beat_queue.push_back({last, quad, register, tag, data});
         beat_other.push_back(other);
+        beat_group.push_back(8'd0);
+    endtask
+
+    task automatic expect_other(input [7:0] group, input [255:0] other);
+        if (beat_queue.size() == 0) begin
+            fail("EXPECT_OTHER with no read-out beat queued");
+            return;
+        end
+        beat_other[beat_other.size() - 1] = other;
+        beat_group[beat_group.size() - 1] = group;
     endtask
 
     task automatic wait_cmpl(input [7:0] tag);
@@ -970,6 +1025,7 @@ module leman_fpu_tb;
             if (tag_active[beat_queue[i].tag]) begin
                 beat_queue.delete(i);
                 beat_other.delete(i);
+                beat_group.delete(i);
             end else
                 i = i + 1;
         end
@@ -1462,7 +1518,10 @@ module leman_fpu_tb;
             data = word[255:0];
             case (command)
                 CMD_DISP:          core_disp(value);
-                CMD_FILL:          core_fill(value[6:0], value[7], data);
+                CMD_FILL: begin
+                    fill_logged = argument[0];
+                    core_fill(value[6:0], value[7], data);
+                end
                 CMD_EXPECT_RDOUT:  expect_beat(value[7:0], value[14:8], value[15], value[16], data);
                 CMD_EXPECT_CMPL:   expect_cmpl(value[7:0], value[11:8], value[12]);
                 CMD_WAIT_CMPL:     wait_cmpl(value[7:0]);
@@ -1487,6 +1546,7 @@ module leman_fpu_tb;
                     rdout_pattern = argument[7:0];
                     rdout_hold = argument[47:16];
                 end
+                CMD_EXPECT_OTHER:  expect_other(argument[7:0], data);
                 CMD_END:           end_of_script();
                 default: begin
                     fail($sformatf("unknown script command %h at word %0d", command, index));
@@ -2022,6 +2082,7 @@ module leman_fpu_tb;
             readout_later[tag] = 0;
             readout_beat[tag] = 0;
             readout_usable[tag] = 1'b0;
+            group_choice[tag] = 2'd0;
         end
         clean_count[0] = 0;
         clean_count[1] = 0;
@@ -2039,6 +2100,10 @@ module leman_fpu_tb;
         core_cycle = 0;
         last_fill_cycle = -1000;
         last_fill_time = 0.0;
+        last_disp_cycle = -1000;
+        last_cmpl_cycle = -1000;
+        fill_offer_cycle = 0;
+        fill_logged = 1'b0;
         fills_written = 1'b0;
         core_checks_on = 1'b0;
         core_pin_high = 1'b0;
@@ -2129,7 +2194,9 @@ module leman_fpu_tb;
         rng_state = 32'h2545F491 ^ seed;
         if (rng_state == 32'd0)
             rng_state = 32'h1;
-        gaps_on = !(test_name == "workload" || test_name == "partial" || test_name == "idle" || test_name == "apb");
+        // fillorder places its fills at exact cycles after a dispatch, so it runs without gaps
+        gaps_on = !(test_name == "workload" || test_name == "partial" || test_name == "idle" || test_name == "apb"
+                    || test_name == "fillorder");
         final_apb_on = !(test_name == "partial" || test_name == "idle");
         $display("test %s seed %0d clk_core period %0.3f ns", test_name, seed, core_period);
         core_fall_log.push_back(0.0);
