@@ -1,5 +1,5 @@
 LANES ?= 1
-NUM_THREADS ?= 6
+NUM_THREADS ?= 8
 BUILD_ROOT ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_HOME ?= /opt/orfs/flow

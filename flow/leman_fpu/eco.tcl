@@ -49,14 +49,3 @@ foreach inst $changed {
 global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
 detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set violations [drt::detailed_route_num_drvs]
-
-# FILL
-set fill_cells {}
-foreach flavour $vt_flavours {
-    foreach master $fill_masters {
-        lappend fill_cells ${master}_ASAP7_75t_[lindex $flavour 1]
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose

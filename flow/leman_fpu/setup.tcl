@@ -70,6 +70,10 @@ set repair_setup_margin 10              ;# ps
 set repair_hold_margin 10               ;# ps
 
 # ROUTING
+# Repair on global routes takes no setup margin, because setup comes out better after detailed
+# routing.
+set route_setup_margin 0                ;# ps
+set route_hold_margin 5                 ;# ps
 set route_end_iteration 64
 set route_max_violations 0
 

@@ -37,14 +37,16 @@ read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
 
 # TIMING REPAIR
 # scan_en and scan_mode are freed during repair so that the shift paths into SI get hold buffers
-# too. SI pins that still loop back to their own flop are cut for hold, since the stitching will
-# replace those loops.
+# too, and so that repair_design buffers scan_en, which as a constant in both modes would stay one
+# net of 5,249 pins. SI pins that still loop back to their own flop are cut for hold, since the
+# stitching will replace those loops.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set scan_loops [scan_loop_pins]
 if {[llength $scan_loops]} {
     set_false_path -hold -to $scan_loops
 }
 puts "Scan: [llength $scan_loops] SI pins still loop to their own flop"
+repair_design
 repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement

@@ -26,13 +26,39 @@ read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
 # global_route stops with GRT-0116 on any overflow left after its extra iterations, and the
 # congestion report then shows where.
 global_route -congestion_report_file $report_dir/7_groute_congestion.rpt -verbose
-write_guides $build_dir/7_route.guide
 estimate_parasitics -global_routing
 report_corners $report_dir/7_groute_corners.txt
 
+# REPAIR ON GLOBAL ROUTES
+# As at the tree, scan_en and scan_mode are free so that shift paths are repaired for hold too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set scan_loops [scan_loop_pins]
+if {[llength $scan_loops]} {
+    set_false_path -hold -to $scan_loops
+}
+repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# The tree stays where it is while the new cells are legalized, so that its routes and skew hold.
+set clock_cells [lindex [clock_tree_cells] 0]
+foreach inst $clock_cells {
+    $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair_congestion.rpt
+foreach inst $clock_cells {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+write_guides $build_dir/7_route.guide
+estimate_parasitics -global_routing
+report_corners $report_dir/7_groute_repair_corners.txt
+
 # DETAILED ROUTE
 # Signals stay on M2 to M7 as set_routing_layers says, because M8 and M9 carry the supply mesh.
-detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $report_dir/7_route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $route_end_iteration -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # ANTENNAS

@@ -14,6 +14,9 @@ foreach corner $corners {
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
+# Cells and utilization are counted before fill, which would count as cells.
+report_cells $report_dir/6_final_cells.txt
+
 # FILL
 set fill_cells {}
 foreach flavour $vt_flavours {
@@ -66,7 +69,6 @@ set out [open $report_dir/6_final.txt w]
 puts $out "checker markers      $markers"
 close $out
 puts "Finish: $markers checker markers"
-report_cells $report_dir/6_final_cells.txt
 report_corners $report_dir/6_final_corners.txt
 report_clock_tree $report_dir/6_final_clock.txt
 report_stage_timing $report_dir/6_final

@@ -48,6 +48,18 @@ puts "ECO: repairing [join $failing {, }]"
 
 source $::env(DESIGN_DIR)/eco.tcl
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_cells $report_dir/9_eco_cells.txt
+
+# FILL
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach master $fill_masters {
+        lappend fill_cells ${master}_ASAP7_75t_[lindex $flavour 1]
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # FINAL VIEWS
 save_stage 6_final
@@ -68,7 +80,6 @@ write_spef $build_dir/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }
-report_cells $report_dir/9_eco_cells.txt
 report_corners $report_dir/9_eco_corners.txt
 report_clock_tree $report_dir/9_eco_clock.txt
 report_stage_timing $report_dir/9_eco
