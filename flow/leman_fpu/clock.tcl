@@ -136,13 +136,15 @@ proc clock_tree_cells {} {
     return [list $cells $trunk]
 }
 
-# Double width and spacing on the trunk.
+# Double spacing on the trunk. The width stays the default, because the ASAP7 width tables allow
+# only 1x and 5x wires on M2 to M5, and double-width clock wires ended as Rect Only markers that
+# the detailed router could not clear.
 proc apply_trunk_rule {} {
-    global cts_trunk_multiple
+    global cts_trunk_spacing
     set block [ord::get_db_block]
     set rule [$block findNonDefaultRule clock_trunk]
     if {$rule eq "NULL"} {
-        create_ndr -name clock_trunk -width "*$cts_trunk_multiple" -spacing "*$cts_trunk_multiple"
+        create_ndr -name clock_trunk -spacing "*$cts_trunk_spacing"
         set rule [$block findNonDefaultRule clock_trunk]
     }
     set trunk [lindex [clock_tree_cells] 1]

@@ -63,7 +63,7 @@ set cts_macro_tolerance 6               ;# ps
 set cts_macro_reach 80                  ;# um from the pair's clock pins to a tap's driver
 set cts_macro_stage 45                  ;# ps from tap to macro pin at FF, first guess
 set cts_macro_rounds 8
-set cts_trunk_multiple 2                ;# width and spacing of the trunk rule
+set cts_trunk_spacing 2                 ;# spacing multiple of the trunk rule
 
 # TIMING REPAIR
 set repair_setup_margin 10              ;# ps
@@ -74,6 +74,7 @@ set repair_hold_margin 10               ;# ps
 # routing.
 set route_setup_margin 0                ;# ps
 set route_hold_margin 5                 ;# ps
+set route_m2_adjustment 0.45            ;# M2 held most markers of the first router iteration
 set route_end_iteration 64
 set route_max_violations 0
 
