@@ -64,7 +64,8 @@ eco: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt | $(LIBS)
 	if [ $(BUILD_DIR)/6_final.def -nt $(BUILD_DIR)/6_final.gds ]; then $(STREAM_GDS); fi
 
 # SIGNOFF
-# The configuration reads the one-lane build.
+# The configuration reads the one-lane build, after its ECO round.
 signoff:
 	$(MAKE) --no-print-directory LANES=1 finish
+	$(MAKE) --no-print-directory LANES=1 eco
 	$(SIGNOFF) run signoff/leman_fpu.toml
