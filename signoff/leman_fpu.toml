@@ -24,6 +24,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched in the layout; the RTL ties scan_out low"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["disp_op[30]", "disp_op[37]", "disp_op[44]"]
+reason = "bit 0 of src_b, src_c and dst, which the specification ignores because FP64 operands are even register pairs"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_op[59]", "disp_op[60]", "disp_op[61]", "disp_op[62]", "disp_op[63]"]
+reason = "reserved bits of the operation word, which the specification ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB registers take a transfer in its setup phase and raise apb_pready in the access phase, so the enable carries no information for this slave"
+
 # Budgets of the project's own, where the specification gives none.
 [[timing.port]]
 name = ["disp_*", "cmpl_*", "fill_*", "rdout_*", "apb_*"]
