@@ -84,5 +84,27 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - stopped (DRT-0255)
      - 13,843
      - 47,487
+   * - R2, first attempt
+     - e014955
+     - 1
+     - detailed route, stopped
+     - +24.7 after the tree, −4.6 at global route after repair
+     - 0, −35.1
+     - +19.8 SS, +8.4 FF after the tree
+     - 0
+     - 213 router markers after 7 iterations (Rect Only on clock nets)
+     - 13,843
+     - 47,112
+   * - R2
+     - 2989ea5
+     - 1
+     - sign-off
+     - −81.5 signed off (SS)
+     - −4,265
+     - −1.3 SS, −14.1 TT, −22.6 FF
+     - 0
+     - 0 router, 35 deck markers (M6.W.2)
+     - 13,843
+     - 48,242
 
-Records: T0 to T4 are described in T2-trial-placement.rst and R1 in R1-first-back-end.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst and R2 in R2-first-full-pass.rst.
