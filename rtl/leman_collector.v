@@ -13,8 +13,8 @@ module leman_collector #(
     input      [383:0]      slot_data,
 
     // LANE SELECT
-    input                   lane_set,
-    input                   lane_k,
+    input                   operand_set,
+    input                   operand_k,
     output     [64*LANES-1:0] lane_a,
     output     [64*LANES-1:0] lane_b,
     output     [64*LANES-1:0] lane_c
@@ -65,12 +65,12 @@ module leman_collector #(
     endgenerate
 
     // LANE OPERANDS
-    // Lane l takes channel half l at two lanes, or the half named by lane_k at one lane.
+    // Lane l takes channel half l at two lanes, or the half named by operand_k at one lane.
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : gen_lane
-            wire         k = (LANES == 1) ? lane_k : (l == 1);
-            wire [383:0] set_words = lane_set ? words[767:384] : words[383:0];
+            wire         k = (LANES == 1) ? operand_k : (l == 1);
+            wire [383:0] set_words = operand_set ? words[767:384] : words[383:0];
 
             assign lane_a[64*l +: 64] = k ? {set_words[127:96],  set_words[63:32]}
                                           : {set_words[95:64],   set_words[31:0]};

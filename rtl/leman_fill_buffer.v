@@ -46,13 +46,23 @@ module leman_fill_buffer (
     reg  [255:0] buffer_data;
     reg  [3:0]   lane_pending;
 
+    wire         beat_clk;
     wire         buffer_clk;
     wire [7:0]   commit;
     wire [3:0]   lane_commit;
     wire [3:0]   next_pending;
 
     // INPUT REGISTER
-    always @(posedge clk) begin
+    // fill_valid drives the gate straight from the pin, within the same 640 ps input budget as the
+    // ready flop.
+    leman_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (fill_valid),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
         beat_data <= fill_data;
         beat_reg  <= fill_reg;
         beat_quad <= fill_quad;

@@ -76,6 +76,7 @@ module leman_fpu #(
     wire [1:0]    pending_c;
     wire [1:0]    pending_d;
     wire [1:0]    pending_fill;
+    wire          set_waiting;
     wire          set_valid;
     wire [5:0]    set_pair;
     wire [1:0]    set_quads;
@@ -149,6 +150,8 @@ module leman_fpu #(
     wire [1:0]    lane_rounding;
     wire          lane_set;
     wire          lane_k;
+    wire          operand_set;
+    wire          operand_k;
     wire [64*LANES-1:0] lane_a;
     wire [64*LANES-1:0] lane_b;
     wire [64*LANES-1:0] lane_c;
@@ -217,6 +220,7 @@ module leman_fpu #(
     leman_port_dispatch u_port_dispatch (
         .clk             (clk_core),
         .reset           (core_reset),
+        .test_enable     (scan_en),
         .dispatch_enable (dispatch_enable),
         .disp_valid      (disp_valid),
         .disp_ready      (disp_ready),
@@ -242,6 +246,8 @@ module leman_fpu #(
     leman_scoreboard u_scoreboard (
         .clk          (clk_core),
         .reset        (core_reset),
+        .test_enable  (scan_en),
+        .set_waiting  (set_waiting),
         .set_valid    (set_valid),
         .set_pair     (set_pair),
         .set_quads    (set_quads),
@@ -265,6 +271,7 @@ module leman_fpu #(
     ) u_sequencer (
         .clk                 (clk_core),
         .reset               (core_reset),
+        .test_enable         (scan_en),
         .head_valid          (head_valid),
         .head_entry          (head_entry),
         .launch              (queue_pop),
@@ -276,6 +283,7 @@ module leman_fpu #(
         .pending_b           (pending_b),
         .pending_c           (pending_c),
         .pending_d           (pending_d),
+        .set_waiting         (set_waiting),
         .set_valid           (set_valid),
         .set_pair            (set_pair),
         .set_quads           (set_quads),
@@ -316,6 +324,8 @@ module leman_fpu #(
         .lane_rounding       (lane_rounding),
         .lane_set            (lane_set),
         .lane_k              (lane_k),
+        .operand_set         (operand_set),
+        .operand_k           (operand_k),
         .slot_valid          (slot_valid),
         .slot_pair           (slot_pair),
         .slot_dst            (slot_dst),
@@ -357,6 +367,7 @@ module leman_fpu #(
         .clk              (clk_core),
         .reset            (core_reset),
         .stage_slot_bank  (stage_slot_bank),
+        .stage_active     (stage_active),
         .stage_rdout_bank (stage_rdout_bank),
         .bank_read_data   (bank_read_data),
         .slot_data        (slot_data),
@@ -373,8 +384,8 @@ module leman_fpu #(
         .stage_set       (stage_set),
         .stage_active    (stage_active),
         .slot_data       (slot_data),
-        .lane_set        (lane_set),
-        .lane_k          (lane_k),
+        .operand_set     (operand_set),
+        .operand_k       (operand_k),
         .lane_a          (lane_a),
         .lane_b          (lane_b),
         .lane_c          (lane_c)

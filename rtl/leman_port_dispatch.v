@@ -2,6 +2,7 @@
 module leman_port_dispatch (
     input             clk,
     input             reset,
+    input             test_enable,
     input             dispatch_enable,
     input             disp_valid,
     output reg        disp_ready,
@@ -46,7 +47,16 @@ module leman_port_dispatch (
 
     // INPUT REGISTER
     // Bit 0 of b, c and d and the reserved bits 63:59 are not kept.
-    always @(posedge clk) begin
+    wire        op_clk;
+
+    leman_clock_gate u_op_gate (
+        .clk         (clk),
+        .enable      (disp_valid),
+        .test_enable (test_enable),
+        .gated_clk   (op_clk)
+    );
+
+    always @(posedge op_clk) begin
         opcode   <= disp_op[3:0];
         simd16   <= disp_op[4];
         rounding <= disp_op[6:5];

@@ -4,6 +4,7 @@ module leman_sequencer #(
 ) (
     input                  clk,
     input                  reset,
+    input                  test_enable,
 
     // QUEUE HEAD
     input                  head_valid,
@@ -19,6 +20,7 @@ module leman_sequencer #(
     input      [1:0]       pending_b,
     input      [1:0]       pending_c,
     input      [1:0]       pending_d,
+    output                 set_waiting,
     output                 set_valid,
     output     [5:0]       set_pair,
     output     [1:0]       set_quads,
@@ -67,6 +69,8 @@ module leman_sequencer #(
     output reg [1:0]       lane_rounding,
     output reg             lane_set,
     output reg             lane_k,
+    output reg             operand_set,
+    output reg             operand_k,
 
     // SLOT TO WRITEBACK
     output reg             slot_valid,
@@ -202,7 +206,8 @@ module leman_sequencer #(
     assign lookup_c = head_pair_c;
     assign lookup_d = head_pair_d;
 
-    assign set_valid = launch & head_is_arith;
+    assign set_waiting = head_valid & head_is_arith;
+    assign set_valid   = launch & head_is_arith;
     assign set_pair  = head_pair_d;
     assign set_quads = head_quads;
 
@@ -225,11 +230,20 @@ module leman_sequencer #(
         end
     end
 
-    always @(posedge clk) begin
+    // The gate opens whenever the sequencer could take the head, because launch settles too late for it.
+    wire operation_clk;
+
+    leman_clock_gate u_operation_gate (
+        .clk         (clk),
+        .enable      (head_valid & ~head_is_rdout & sequence_free),
+        .test_enable (test_enable),
+        .gated_clk   (operation_clk)
+    );
+
+    always @(posedge operation_clk) begin
         if (load_sequence) begin
             sequence_marker     <= ~head_is_arith;
             sequence_simd16     <= head_simd16;
-            sequence_active     <= head_is_arith ? head_active : 16'd0;
             sequence_quads      <= head_quads;
             sequence_pair_a     <= head_pair_a;
             sequence_pair_b     <= head_pair_b;
@@ -243,11 +257,17 @@ module leman_sequencer #(
             sequence_tag        <= head_tag;
             sequence_opcode     <= head_opcode;
             sequence_rounding   <= head_rounding;
-            pair_index          <= 3'd0;
-            round               <= 2'd0;
-            bank_a              <= 8'd1 << {head_pair_a[1:0], 1'b0};
-            bank_b              <= 8'd1 << {head_pair_b[1:0], 1'b0};
-            bank_c              <= 8'd1 << {head_pair_c[1:0], 1'b0};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_sequence) begin
+            sequence_active <= head_is_arith ? head_active : 16'd0;
+            pair_index      <= 3'd0;
+            round           <= 2'd0;
+            bank_a          <= 8'd1 << {head_pair_a[1:0], 1'b0};
+            bank_b          <= 8'd1 << {head_pair_b[1:0], 1'b0};
+            bank_c          <= 8'd1 << {head_pair_c[1:0], 1'b0};
         end else if (step & ~stalled) begin
             if (!final_round) begin
                 round <= round + 2'd1;
@@ -300,29 +320,45 @@ module leman_sequencer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (emit) begin
-            token0_marker   <= sequence_marker;
-            token0_active   <= sequence_active[1:0];
-            token0_pair     <= pair_index;
-            token0_last     <= pair_last;
-            token0_clear    <= ~sequence_marker & (pair_index[1:0] == 2'b11) & sequence_quads[pair_index[2]];
-            token0_dst      <= sequence_pair_d;
-            token0_tag      <= sequence_tag;
-            token0_opcode   <= sequence_opcode;
-            token0_rounding <= sequence_rounding;
-        end
-        if (token0_valid) begin
-            token1_marker   <= token0_marker;
-            token1_active   <= token0_active;
-            token1_pair     <= token0_pair;
-            token1_last     <= token0_last;
-            token1_clear    <= token0_clear;
-            token1_dst      <= token0_dst;
-            token1_tag      <= token0_tag;
-            token1_opcode   <= token0_opcode;
-            token1_rounding <= token0_rounding;
-        end
+    wire token0_clk;
+    wire token1_clk;
+
+    leman_clock_gate u_token0_gate (
+        .clk         (clk),
+        .enable      (emit),
+        .test_enable (test_enable),
+        .gated_clk   (token0_clk)
+    );
+
+    leman_clock_gate u_token1_gate (
+        .clk         (clk),
+        .enable      (token0_valid),
+        .test_enable (test_enable),
+        .gated_clk   (token1_clk)
+    );
+
+    always @(posedge token0_clk) begin
+        token0_marker   <= sequence_marker;
+        token0_active   <= sequence_active[1:0];
+        token0_pair     <= pair_index;
+        token0_last     <= pair_last;
+        token0_clear    <= ~sequence_marker & (pair_index[1:0] == 2'b11) & sequence_quads[pair_index[2]];
+        token0_dst      <= sequence_pair_d;
+        token0_tag      <= sequence_tag;
+        token0_opcode   <= sequence_opcode;
+        token0_rounding <= sequence_rounding;
+    end
+
+    always @(posedge token1_clk) begin
+        token1_marker   <= token0_marker;
+        token1_active   <= token0_active;
+        token1_pair     <= token0_pair;
+        token1_last     <= token0_last;
+        token1_clear    <= token0_clear;
+        token1_dst      <= token0_dst;
+        token1_tag      <= token0_tag;
+        token1_opcode   <= token0_opcode;
+        token1_rounding <= token0_rounding;
     end
 
     // LANE INPUT STAGE
@@ -346,18 +382,40 @@ module leman_sequencer #(
         end
     end
 
+    wire slot_clk;
+
+    leman_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (token1_valid & ~second_slot),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+    );
+
+    always @(posedge slot_clk) begin
+        slot_marker        <= token1_marker;
+        slot_second_active <= token1_active[1];
+        slot_pair          <= token1_pair;
+        slot_dst           <= token1_dst;
+        slot_tag           <= token1_tag;
+        slot_token_last    <= token1_last;
+        slot_token_clear   <= token1_clear;
+        lane_set           <= token1_pair[0];
+        lane_opcode        <= token1_opcode;
+        lane_rounding      <= token1_rounding;
+    end
+
+    // OPERAND SELECT
+    // The collector select moves only into a slot with an active channel, so a masked slot leaves
+    // the lane operands and the E0 decode as they were.
     always @(posedge clk) begin
-        if (!second_slot && token1_valid) begin
-            slot_marker        <= token1_marker;
-            slot_second_active <= token1_active[1];
-            slot_pair          <= token1_pair;
-            slot_dst           <= token1_dst;
-            slot_tag           <= token1_tag;
-            slot_token_last    <= token1_last;
-            slot_token_clear   <= token1_clear;
-            lane_set           <= token1_pair[0];
-            lane_opcode        <= token1_opcode;
-            lane_rounding      <= token1_rounding;
+        if (second_slot) begin
+            if (slot_second_active) begin
+                operand_set <= lane_set;
+                operand_k   <= 1'b1;
+            end
+        end else if (token1_valid && (|token1_active[LANES-1:0])) begin
+            operand_set <= token1_pair[0];
+            operand_k   <= 1'b0;
         end
     end
 
