@@ -37,7 +37,7 @@ Units
    * - unit
      - job
    * - port registers
-     - capture every valid and data input at each edge, drive every ready from a flop with one entry of skid space, drive ``cmpl_*`` and ``rdout_*`` from flops
+     - capture every valid input at each edge and the data inputs of a valid beat, drive every ready from a flop with one entry of skid space, drive ``cmpl_*`` and ``rdout_*`` from flops
    * - dispatch queue
      - four entries, in order
    * - issue and scoreboard
@@ -151,7 +151,9 @@ Both resets are asynchronous at the pins and pass through a two-flop synchronize
 Power
 -----
 
-The lane stages, the collectors, the writeback registers, the fill and read-out buffers and the APB registers sit behind ``leman_clock_gate``, a wrapper around the kit's ICG cell. Each enable is registered one stage ahead from the channel mask and the valid bits, so it settles in the cycle before the registers that it gates. A masked channel is a bubble that clocks no datapath register of the lane. Gates are placed beside their registers, so consecutive stages share the clock tree down to its last levels and keep their common-path pessimism credit.
+The lane stages, the collectors, the writeback registers, the fill and read-out buffers, the APB registers, the dispatch and fill input registers, the write-pending bits, the sequencer's operation and token fields and the completion entries sit behind ``leman_clock_gate``, a wrapper around the kit's ICG cell. Most enables are registered one stage ahead from the channel mask and the valid bits, so they settle in the cycle before the registers that they gate. The input registers are the exception at the ports, where the gate takes ``fill_valid``, or ``disp_valid`` with the registered ready, within the port's input budget. The write-pending and sequencer gates open for any operation that waits at the queue head, because the launch decision settles too late for a gate enable. Gates are placed beside their registers, so consecutive stages share the clock tree down to its last levels and keep their common-path pessimism credit.
+
+A masked channel is a bubble that clocks no datapath register of the lane. The collector select moves only into a slot with an active channel, so the lane operands and the E0 decode hold their values through masked slots.
 
 We measure three operating points with the testbench's activity on the routed netlist at the typical corner. The register-file macros are counted at the specification's 4 mW each and are not part of the ratios.
 

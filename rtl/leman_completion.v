@@ -2,6 +2,7 @@
 module leman_completion (
     input            clk,
     input            reset,
+    input            test_enable,
 
     // SOURCES
     input            arith_valid,
@@ -22,25 +23,37 @@ module leman_completion (
     reg  [1:0]  write_pointer;
     reg  [1:0]  read_pointer;
     reg  [2:0]  count;
-    reg  [47:0] entries;            // tag and flags, 12 bits each
+    wire [47:0] entries;            // tag and flags, 12 bits each
 
     wire        pop          = (count != 3'd0);
     wire [11:0] head         = entries[12*read_pointer +: 12];
     wire [1:0]  rdout_slot   = write_pointer + {1'b0, arith_valid};
 
-    integer i;
-
     // QUEUE
     // Operation completions are at least two cycles apart and a read-out is offered only while at most one
     // entry waits, so four entries never overflow.
-    always @(posedge clk) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            if (arith_valid && write_pointer == i[1:0])
-                entries[12*i +: 12] <= {arith_tag, arith_flags};
-            else if (rdout_valid && rdout_slot == i[1:0])
-                entries[12*i +: 12] <= {rdout_tag, 4'd0};
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : gen_entry
+            wire        write_arith = arith_valid & (write_pointer == i);
+            wire        write_rdout = rdout_valid & (rdout_slot == i);
+            wire        gated_clk;
+            reg  [11:0] entry;
+
+            leman_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write_arith | write_rdout),
+                .test_enable (test_enable),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                entry <= write_arith ? {arith_tag, arith_flags} : {rdout_tag, 4'd0};
+            end
+
+            assign entries[12*i +: 12] = entry;
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin

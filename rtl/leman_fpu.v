@@ -367,7 +367,6 @@ module leman_fpu #(
         .clk              (clk_core),
         .reset            (core_reset),
         .stage_slot_bank  (stage_slot_bank),
-        .stage_active     (stage_active),
         .stage_rdout_bank (stage_rdout_bank),
         .bank_read_data   (bank_read_data),
         .slot_data        (slot_data),
@@ -527,6 +526,7 @@ module leman_fpu #(
     leman_completion u_completion (
         .clk         (clk_core),
         .reset       (core_reset),
+        .test_enable (scan_en),
         .arith_valid (arith_event_valid),
         .arith_tag   (arith_event_tag),
         .arith_flags (arith_event_flags),

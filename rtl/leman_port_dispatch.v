@@ -51,7 +51,7 @@ module leman_port_dispatch (
 
     leman_clock_gate u_op_gate (
         .clk         (clk),
-        .enable      (disp_valid),
+        .enable      (disp_valid & disp_ready),
         .test_enable (test_enable),
         .gated_clk   (op_clk)
     );

@@ -286,7 +286,10 @@ proc build_clock_tree {} {
                 continue
             }
             set settled 0
+            # A tap moved earlier in this round leaves the estimate stale, and insert_buffer stops on
+            # that (EST-0104), so the estimate is refreshed first.
             if {$error < 0} {
+                estimate_parasitics -placement
                 insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $name/A] \
                     -buffer_name clock_delay -net_name clock_delay_net
                 dict incr pair delays
