@@ -84,5 +84,16 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - stopped (DRT-0255)
      - 13,843
      - 47,487
+   * - P1
+     - 9552ece
+     - 1
+     - clock tree
+     - +21.9 placed, +9.3 after the tree
+     - 0, 0
+     - +24.8 SS, +9.2 FF after the tree
+     - not run
+     - not run
+     - 13,786
+     - 45,776
 
-Records: T0 to T4 are described in T2-trial-placement.rst and R1 in R1-first-back-end.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst and P1 in P1-power-gating.rst.
