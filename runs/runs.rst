@@ -106,5 +106,16 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router, 35 deck markers (M6.W.2)
      - 13,843
      - 48,242
+   * - P1
+     - 9552ece
+     - 1
+     - clock tree
+     - +21.9 placed, +9.3 after the tree
+     - 0, 0
+     - +24.8 SS, +9.2 FF after the tree
+     - not run
+     - not run
+     - 13,786
+     - 45,776
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst and R2 in R2-first-full-pass.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst and P1 in P1-power-gating.rst.
