@@ -142,7 +142,16 @@ Power and IR drop
 
 The clock-tree estimate of the same build had given 14.9% and 63.6%, so routing moved the ratios by less than the run-to-run spread. The static drop from sign-off is 3.87% on VDD (27.1 mV at bank 5, limit 3%), and VSS was not computed because its grid is broken.
 
+ECO round
+---------
+
+The ECO stage ran three times on a copy of the signed-off database after the sign-off run. It now repairs slew and load before timing, and it counts slew and load misses as a reason to run. The first attempt ran before the slew repair was added. In the second and third, the repair found 69 slew and 1 load violation, added 58 buffers, resized 83 cells and inserted 383 hold buffers. Each attempt then stopped in detailed routing::
+
+    [ERROR DRT-1231] Pin u_collector.gen_half\[0\].word\[20\]$_DFF_P_/SE does not have access point
+
+The second attempt rerouted the nets of every cell within 1 um of a changed cell (11,165 nets), and the third padded the new cells by a site on each side. The pin still had no access point, so neither old wires nor a new neighbour's abutment is the cause. The pin's scan-enable branch is one that the slew repair rebuffers, and the flop's access points in the original route are the next thing to read. The stage keeps the plain reroute of the changed cells' nets, and it has no result on R2.
+
 Not run
 -------
 
-The ECO stage had not run on the database that was signed off, because of the time it takes. The scan shift and four-state checks ran on the placed database of this build, not on the final netlist.
+The ECO stage had not run on the database that was signed off. The scan shift and four-state checks ran on the placed database of this build, not on the final netlist.

@@ -40,6 +40,11 @@ foreach corner $corners {
         lappend failing "hold at $corner"
     }
 }
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {$slew_misses || $cap_misses} {
+    lappend failing "$slew_misses slew and $cap_misses capacitance limits"
+}
 if {![llength $failing]} {
     puts "ECO: no violation at any corner, final views left as they are"
     exit
