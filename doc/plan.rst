@@ -148,6 +148,13 @@ The clocks are asynchronous. Control bits cross into the core through two-flop s
 
 Both resets are asynchronous at the pins and pass through a two-flop synchronizer in their domain, because the ASAP7 scan flops have no asynchronous reset, so every flop has a synchronous reset or none. A flop with a reset value is never behind a clock gate unless the gate's enable includes the domain's reset. Datapath registers behind clock gates have no reset. Each reset must be held for 40 ns with both clocks running (four APB cycles), so the APB side always sees a core reset through its synchronized status bit.
 
+After a core reset the destination side of the handshake answers only once it has seen the request line low, because a request left over from before the reset would otherwise be answered with the counters after it. Sign-off's mutant 106 arms that side in the first cycle after every core reset instead. With a legal reset the request is already low by then, and the only change at the ports is one APB cycle more on an ``INSTR_COUNT`` or ``FLAGS`` access whose setup phase falls in the cycle in which ``STATUS`` first shows the reset released. The Leman-FPU interface specification bounds those accesses only at 12 APB cycles (section APB registers), so no testbench run can catch the mutant. We prove the rest with SymbiYosys (``make proofs``) on a model with 8 to 9 core cycles per APB cycle, no completion in a core reset or in the cycle after it, and all registers at 0 at the start. It takes two steps:
+
+- With each reset pin held low for at least 34 core and 4 APB cycles, the request is low from the release of ``rst_core_n`` until four APB cycles after it.
+- Under that condition, and with no ``INSTR_COUNT`` or ``FLAGS`` access set up in those four cycles, the APB block and the mutated copy drive the same ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and core enables in every cycle.
+
+Without the reset length the first step fails, and so does the second without its condition. An ``INSTR_COUNT`` read that waits across core resets too short for ``STATUS`` is then answered by the mutant with the count after the reset and no error, where the interface specification requires the error (section Reset). With an access allowed in those four cycles and the reset length checked instead, the comparison fails on the one-cycle delay above.
+
 Power
 -----
 
