@@ -64,8 +64,11 @@ eco: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt | $(LIBS)
 	if [ $(BUILD_DIR)/6_final.def -nt $(BUILD_DIR)/6_final.gds ]; then $(STREAM_GDS); fi
 
 # SIGNOFF
-# The configuration reads the one-lane build, after its ECO round.
+# The configuration reads the one-lane build after its ECO rounds. A round on a clean database
+# changes nothing, so the later rounds cost only the timing check when the first one has closed.
+ECO_ROUNDS ?= 3
+
 signoff:
 	$(MAKE) --no-print-directory LANES=1 finish
-	$(MAKE) --no-print-directory LANES=1 eco
+	for round in $$(seq $(ECO_ROUNDS)); do $(MAKE) --no-print-directory LANES=1 eco || exit 1; done
 	$(SIGNOFF) run signoff/leman_fpu.toml

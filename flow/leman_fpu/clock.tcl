@@ -154,12 +154,158 @@ proc apply_trunk_rule {} {
     puts "Clock trunk: [llength $trunk] nets on clock_trunk"
 }
 
+# LEAF SPLIT
+# The builder's leaf clusters can exceed their diameter, and a cluster with flops both north and
+# south of the macro row gets its buffer at a centroid inside a macro, which legalization then moves
+# to the nearest channel. On run R3 such a leaf buffer sat 30 um from its merge registers and the
+# routed net reached 187 ps of clock slew at TT; on run R4's tree 45 of 440 leaf nets spanned more
+# than the diameter or had their buffer more than 25 um from their flops (a fill-port leaf ran
+# 103 um along the south edge). Each leaf net whose flops straddle the macro row or span more than
+# the diameter is split by two-means on the flop positions, again until every group fits. Each new
+# group gets a copy of the leaf buffer fed from the same net, placed at its centroid. A leaf buffer
+# farther than the reach from its own group's centroid moves there too. Legalization follows.
+proc leaf_groups {sinks diameter row_bottom row_top} {
+    set north 0
+    set south 0
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        lappend xs $x
+        lappend ys $y
+        if {$y > $row_top} { incr north }
+        if {$y < $row_bottom} { incr south }
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || (!($north && $south) && $span_x + $span_y <= $diameter)} {
+        return [list $sinks]
+    }
+    # Two-means seeded with the extremes of the longer axis.
+    set axis [expr {$span_y > $span_x ? 2 : 1}]
+    set sorted [lsort -real -index $axis $sinks]
+    set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+    for {set pass 0} {$pass < 12} {incr pass} {
+        set groups [list {} {}]
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set best 0
+            set best_distance 1e30
+            foreach index {0 1} {
+                lassign [lindex $centres $index] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $sink]]
+        }
+        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+            return [list $sinks]
+        }
+        set centres {}
+        foreach group $groups {
+            set sx 0.0
+            set sy 0.0
+            foreach sink $group {
+                set sx [expr {$sx + [lindex $sink 1]}]
+                set sy [expr {$sy + [lindex $sink 2]}]
+            }
+            lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        }
+    }
+    set result {}
+    foreach group $groups {
+        set result [concat $result [leaf_groups $group $diameter $row_bottom $row_top]]
+    }
+    return $result
+}
+
+proc split_long_leaves {diameter reach} {
+    global macro_name
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_bottom 1e30
+    set row_top -1e30
+    foreach macro [find_macros $macro_name] {
+        set box [$macro getBBox]
+        set row_bottom [expr {min($row_bottom, double([$box yMin]) / $dbu)}]
+        set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
+    }
+    set split 0
+    set added 0
+    set moved 0
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                set box [$inst getBBox]
+                lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            } else {
+                incr other
+            }
+        }
+        if {$driver eq "" || $other || ![llength $sinks]} continue
+        if {![string match BUF* [[$driver getMaster] getName]]} continue
+        set groups [leaf_groups $sinks $diameter $row_bottom $row_top]
+        if {[llength $groups] > 1} {
+            incr split
+        }
+        set input [[$driver findITerm A] getNet]
+        set first 1
+        foreach group $groups {
+            set sx 0.0
+            set sy 0.0
+            foreach sink $group {
+                set sx [expr {$sx + [lindex $sink 1]}]
+                set sy [expr {$sy + [lindex $sink 2]}]
+            }
+            set x [expr {round($sx / [llength $group] * $dbu)}]
+            set y [expr {round($sy / [llength $group] * $dbu)}]
+            if {$first} {
+                set box [$driver getBBox]
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+                if {$distance > $reach * $dbu} {
+                    $driver setLocation $x $y
+                    incr moved
+                }
+                set first 0
+                continue
+            }
+            set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
+            set copy_net [odb::dbNet_create $block clock_split_net_$index]
+            incr index
+            incr added
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $copy_net
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+    }
+    puts "Clock leaves: $split split, $added buffers added, $moved buffers moved to their flops"
+}
+
 # TREE
 proc build_clock_tree {} {
     global corners macro_name cts_buffers cts_root_buffer cts_wire_layer cts_cluster_size \
         cts_cluster_diameter cts_gate_cluster_size cts_gate_cluster_diameter cts_delay_buffer \
         cts_balance_passes cts_macro_pins cts_macro_buffer cts_macro_feed_buffer cts_macro_lead \
-        cts_macro_tolerance cts_macro_reach cts_macro_stage cts_macro_rounds
+        cts_macro_tolerance cts_macro_reach cts_macro_stage cts_macro_rounds cts_leaf_reach
     set block [ord::get_db_block]
     set_wire_rc -clock -layer $cts_wire_layer
 
@@ -183,6 +329,7 @@ proc build_clock_tree {} {
         -macro_clustering_max_diameter $cts_gate_cluster_diameter \
         -apply_ndr none -dont_use_dummy_load -repair_clock_nets
     set_propagated_clock [all_clocks]
+    split_long_leaves $cts_cluster_diameter $cts_leaf_reach
     apply_trunk_rule
 
     # LEAF BALANCE

@@ -28,6 +28,10 @@ read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
 # congestion report then shows where.
 global_route -congestion_report_file $report_dir/7_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The SDC is read again on the routes' parasitics, so that the port budgets count from the same
+# reference registers as in sign-off. Run R3 read them on placement parasitics only, judged port
+# hold met here (+0.5 ps) and missed it by 39 ps at FF after routing.
+read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
 report_corners $report_dir/7_groute_corners.txt
 
 # REPAIR ON GLOBAL ROUTES
