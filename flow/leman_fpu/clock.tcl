@@ -300,12 +300,95 @@ proc split_long_leaves {diameter reach} {
     puts "Clock leaves: $split split, $added buffers added, $moved buffers moved to their flops"
 }
 
+# GATE COPIES
+# The placer puts a clock gate beside the logic of its enable, which can be far from its flops: the
+# fill buffer's two gates sat in the south-west corner with 264 flops each along the whole south
+# edge. The gated branch then starts with a long net that the tree builder estimates at M5, and on
+# global routes run R5's first attempt read 87 ps of wire and 260 ps of slew on it, which clocked
+# the fill buffer 150 ps late and left -116 ps of setup. Each gate whose flops span more than the
+# given size is copied, one copy per group of flops as leaf_groups forms them, each at its group's
+# centroid with the same clock, enable and test enable, so the long wires move up into the
+# balanced ungated tree.
+proc copy_wide_gates {span} {
+    global macro_name
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_bottom 1e30
+    set row_top -1e30
+    foreach macro [find_macros $macro_name] {
+        set box [$macro getBBox]
+        set row_bottom [expr {min($row_bottom, double([$box yMin]) / $dbu)}]
+        set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
+    }
+    set gates 0
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set output [$gate findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                set box [$inst getBBox]
+                lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            } else {
+                incr other
+            }
+        }
+        if {$other || [llength $sinks] < 2} continue
+        set groups [leaf_groups $sinks $span $row_bottom $row_top]
+        if {[llength $groups] < 2} continue
+        incr gates
+        set index 0
+        foreach group $groups {
+            set sx 0.0
+            set sy 0.0
+            foreach sink $group {
+                set sx [expr {$sx + [lindex $sink 1]}]
+                set sy [expr {$sy + [lindex $sink 2]}]
+            }
+            set x [expr {round($sx / [llength $group] * $dbu)}]
+            set y [expr {round($sy / [llength $group] * $dbu)}]
+            if {!$index} {
+                $gate setLocation $x $y
+                incr index
+                continue
+            }
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+            incr index
+            incr copies
+            $copy_net setSigType CLOCK
+            foreach iterm [$gate getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $iterm eq $output} continue
+                if {[$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+    }
+    puts "Clock gates: $gates copied into $copies more gates"
+}
+
 # TREE
 proc build_clock_tree {} {
     global corners macro_name cts_buffers cts_root_buffer cts_wire_layer cts_cluster_size \
         cts_cluster_diameter cts_gate_cluster_size cts_gate_cluster_diameter cts_delay_buffer \
         cts_balance_passes cts_macro_pins cts_macro_buffer cts_macro_feed_buffer cts_macro_lead \
-        cts_macro_tolerance cts_macro_reach cts_macro_stage cts_macro_rounds cts_leaf_reach
+        cts_macro_tolerance cts_macro_reach cts_macro_stage cts_macro_rounds cts_leaf_reach cts_gate_span
     set block [ord::get_db_block]
     set_wire_rc -clock -layer $cts_wire_layer
 
@@ -318,6 +401,10 @@ proc build_clock_tree {} {
             [$macro findITerm $pin_name] disconnect
         }
     }
+
+    # GATE COPIES
+    copy_wide_gates $cts_gate_span
+    detailed_placement
 
     # TREE BUILD
     # Dummy loads are left out because the builder takes their cell from the FF view, which has no

@@ -57,6 +57,7 @@ set cts_wire_layer M5                   ;# clock wire RC for the estimates
 set cts_cluster_size 30
 set cts_cluster_diameter 40             ;# um
 set cts_leaf_reach 10                   ;# um from a leaf buffer to its flops' centroid
+set cts_gate_span 60                    ;# um of flops below one clock gate before it is copied
 set cts_gate_cluster_size 20            ;# clock gates per cluster of the gate tree
 set cts_gate_cluster_diameter 60        ;# um
 set cts_delay_buffer BUFx2_ASAP7_75t_L
