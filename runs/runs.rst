@@ -128,17 +128,39 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router, DRC and LVS pass
      - 13,843
      - 44,474
-   * - R4, started
+   * - R4
      - e180c85
      - 1
-     - clock tree
+     - detailed route, stopped
      - +57.3 placed, +52.3 after the tree
      - 0, 0
      - +22.5 SS, +8.8 FF after the tree
-     - not run
+     - 0
      - not run
      - 13,843
      - 42,787
+   * - R5, first try
+     - 9f70d21
+     - 1
+     - global route, stopped
+     - +52.5 after the tree, −116.2 after repair on global routes
+     - 0, −1,274.6
+     - +23.7 SS, +6.7 FF after repair on global routes
+     - 0
+     - not run
+     - 13,843
+     - 43,022 after the tree
+   * - R5
+     - b8f6443
+     - 1
+     - GDS, two ECO rounds
+     - +49.0 after the tree, +27.6 global route, +23.0 routed, +23.3 after the ECO rounds
+     - 0, 0
+     - +28.1 SS, +8.1 FF after the ECO rounds
+     - 0
+     - 0 router markers, sign-off passes
+     - 13,843
+     - 43,720
    * - P2
      - e9c5b71
      - 1
@@ -162,4 +184,4 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 13,843
      - 43,046
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst (which also gives R4's first stages), P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
