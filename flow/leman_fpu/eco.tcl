@@ -2,6 +2,132 @@
 # Runs in 9_eco.tcl on the final database with extracted parasitics at every corner. Pin swaps,
 # gate clones and buffer removal are left out, because they move loads between nets that keep
 # their old wires.
+
+# DRIVERS FOR THE EXTRACTED WIRES
+# repair_design judges a wire by its own estimate. On R5's routed database it left 8 pins over the
+# 320 ps slew limit in two rounds: fill words driven by an AO21x1 over about 33 um of wire to two
+# merge multiplexers. Resizing a cell keeps its nets' extracted parasitics in the timer, so the
+# driver of each pin that is still over a slew or capacitance limit gets the next larger drive of
+# its cell in the same threshold voltage, or at the largest drive the next faster one (R, L, SL),
+# and the limits are read again, until none is left or no cell is left to try. A miss whose driver
+# is a port, a clock net or a cell without a larger choice is reported and left to sign-off.
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || $line in {"max slew" "max capacitance"} || [regexp {^-+$} $line]
+            || [regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin]} {
+            error "ECO: unparsed line in the limit report: $line"
+        }
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc drive_of {size} {
+    return [expr {double([string map {p .} $size])}]
+}
+
+# The next master for a driver: a larger drive of the same cell and threshold voltage, else the
+# same drive at the next faster threshold voltage. Masters that the flow does not use are skipped.
+proc stronger_master {name} {
+    global dont_use_cells
+    if {![regexp {^(.+)x([0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(SL|L|R)$} $name -> base size suffix vt]} {
+        return ""
+    }
+    set usable {}
+    foreach cell [get_lib_cells -quiet *] {
+        set cell_name [get_name $cell]
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $cell_name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            dict set usable $cell_name 1
+        }
+    }
+    set best ""
+    set best_drive 0
+    foreach cell_name [dict keys $usable] {
+        if {[regexp "^[string map {. \\.} $base]x(\[0-9\]+(?:p\[0-9\]+)?)${suffix}_ASAP7_75t_${vt}\$" $cell_name -> other]
+            && [drive_of $other] > [drive_of $size]
+            && ($best eq "" || [drive_of $other] < $best_drive)} {
+            set best $cell_name
+            set best_drive [drive_of $other]
+        }
+    }
+    if {$best ne ""} {
+        return $best
+    }
+    set faster [dict get {R L L SL SL {}} $vt]
+    if {$faster ne "" && [dict exists $usable ${base}x${size}${suffix}_ASAP7_75t_$faster]} {
+        return ${base}x${size}${suffix}_ASAP7_75t_$faster
+    }
+    return ""
+}
+
+proc repair_limit_drivers {} {
+    set left {}
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set pins [limit_violators]
+        if {![llength $pins]} {
+            puts "ECO: no slew or capacitance miss on the extracted wires (pass $pass)"
+            return
+        }
+        set drivers [dict create]
+        set left {}
+        foreach pin_name $pins {
+            set pin [get_pins -quiet $pin_name]
+            if {![llength $pin]} {
+                lappend left "$pin_name (a port)"
+                continue
+            }
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {[$net getSigType] eq "CLOCK"} {
+                lappend left "$pin_name (clock net [$net getName])"
+                continue
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                lappend left "$pin_name (driven by a port)"
+                continue
+            }
+            dict set drivers [$driver getName] $pin_name
+        }
+        set resized 0
+        dict for {name pin_name} $drivers {
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            set next [stronger_master $master]
+            if {$next eq ""} {
+                lappend left "$pin_name (driver $name is a $master)"
+                continue
+            }
+            puts "ECO: pass $pass, $pin_name over its limit: $name $master -> $next"
+            replace_cell $name $next
+            incr resized
+        }
+        if {!$resized} {
+            break
+        }
+    }
+    puts "ECO: [llength $left] slew or capacitance misses left to the timing check: [join $left {, }]"
+}
 remove_fillers
 global_route -start_incremental
 
@@ -12,6 +138,7 @@ foreach inst [$block getInsts] {
 # Slew and load repair comes first, because the scan flops' weak outputs and the routed wires
 # left pins over the Liberty limits that sign-off checks.
 repair_design
+repair_limit_drivers
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap \
     -skip_gate_cloning -skip_buffer_removal -verbose
 
