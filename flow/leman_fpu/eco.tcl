@@ -9,8 +9,8 @@
 # merge multiplexers. Resizing a cell keeps its nets' extracted parasitics in the timer, so the
 # driver of each pin that is still over a slew or capacitance limit gets the next larger drive of
 # its cell in the same threshold voltage, or at the largest drive the next faster one (R, L, SL),
-# and the limits are read again, until none is left or no cell is left to try. A miss whose driver
-# is a port, a clock net or a cell without a larger choice is reported and left to sign-off.
+# and the limits are read again, until none is left. A driver without a larger choice gets a
+# buffer. A miss on a port or a clock net is reported and left to sign-off.
 proc limit_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -76,6 +76,32 @@ proc stronger_master {name} {
     return ""
 }
 
+# A driver at its largest drive and fastest threshold voltage keeps its near loads, and a buffer
+# beside it takes the ones farther than half the span, so that the buffer drives the long wire.
+proc buffer_far_loads {inst} {
+    lassign [$inst getLocation] x0 y0
+    set loads {}
+    set span 0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        lappend loads [list $distance [$iterm getInst] [$iterm getMTerm]]
+        set span [expr {max($span, $distance)}]
+    }
+    set far {}
+    foreach load $loads {
+        lassign $load distance load_inst mterm
+        if {$distance > $span / 2} {
+            lappend far [get_pins [$load_inst getName]/[$mterm getName]]
+        }
+    }
+    set net [get_nets -of_objects [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]]]
+    puts "ECO: [$inst getName] keeps [expr {[llength $loads] - [llength $far]}] loads, a buffer takes [llength $far]"
+    insert_buffer -buffer_cell $::eco_slew_buffer -net $net -load_pins $far \
+        -location [list [microns $x0] [microns $y0]] -buffer_name eco_slew_buffer -net_name eco_slew_net
+}
+
 proc repair_limit_drivers {} {
     set left {}
     for {set pass 1} {$pass <= 6} {incr pass} {
@@ -115,7 +141,8 @@ proc repair_limit_drivers {} {
             set master [[$inst getMaster] getName]
             set next [stronger_master $master]
             if {$next eq ""} {
-                lappend left "$pin_name (driver $name is a $master)"
+                buffer_far_loads $inst
+                incr resized
                 continue
             }
             puts "ECO: pass $pass, $pin_name over its limit: $name $master -> $next"

@@ -101,3 +101,4 @@ set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 # ECO
 set eco_setup_margin 5                  ;# ps
 set eco_hold_margin 5                   ;# ps
+set eco_slew_buffer BUFx4_ASAP7_75t_L
