@@ -383,11 +383,209 @@ proc copy_wide_gates {span} {
     puts "Clock gates: $gates copied into $copies more gates"
 }
 
+# MACRO CROSSINGS
+# The register-file macros block M1 to M4 and carry supply straps on M5, so the router takes a
+# clock net round the north edge of the macro row when it has pins below that edge on both sides
+# of a macro, even pins in the south strip. On run R5 five such nets were routed 1.4 to 2.9 times
+# their Steiner length and made their flops up to 39 ps late. Each crossing net is split at the
+# middle of the macros it spans until no group spans one. The driver keeps its own group, and every
+# other group gets a copy of the driver with the same inputs, placed at the group's centroid.
+proc macro_blocks {} {
+    global macro_name
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set blocks {}
+    foreach macro [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+        [find_macros $macro_name]] {
+        set box [$macro getBBox]
+        set left [expr {double([$box xMin]) / $dbu}]
+        set right [expr {double([$box xMax]) / $dbu}]
+        if {[llength $blocks] && abs([lindex $blocks end 1] - $left) < 0.01} {
+            lset blocks end 1 $right
+        } else {
+            lappend blocks [list $left $right]
+        }
+    }
+    return $blocks
+}
+
+# Pins are given as {object x y}. Groups follow the pins' x, so pins north of the row join the side
+# they lie over.
+proc crossing_groups {pins blocks row_top} {
+    foreach block $blocks {
+        lassign $block left right
+        set west 0
+        set east 0
+        foreach pin $pins {
+            lassign $pin object x y
+            if {$y >= $row_top} continue
+            if {$x < $left} { set west 1 }
+            if {$x > $right} { set east 1 }
+        }
+        if {!($west && $east)} continue
+        set middle [expr {($left + $right) / 2}]
+        set sides [list {} {}]
+        foreach pin $pins {
+            set side [expr {[lindex $pin 1] >= $middle}]
+            lset sides $side [concat [lindex $sides $side] [list $pin]]
+        }
+        return [concat [crossing_groups [lindex $sides 0] $blocks $row_top] \
+            [crossing_groups [lindex $sides 1] $blocks $row_top]]
+    }
+    return [list $pins]
+}
+
+# Copy of a tree cell with the same inputs, driving a net of its own.
+proc clock_side_copy {source index x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set copy [odb::dbInst_create $block [$source getMaster] clock_side_$index]
+    set net [odb::dbNet_create $block clock_side_net_$index]
+    $net setSigType CLOCK
+    foreach iterm [$source getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+        if {[$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    [$copy getFirstOutput] connect $net
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+proc split_macro_crossings {} {
+    global macro_name macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blocks [macro_blocks]
+    set row_bottom 1e30
+    set row_top -1e30
+    foreach macro [find_macros $macro_name] {
+        set box [$macro getBBox]
+        set row_bottom [expr {min($row_bottom, double([$box yMin]) / $dbu)}]
+        set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
+    }
+
+    # Tree nets below both roots
+    set nets {}
+    set frontier [list [$block findNet clk_core] [$block findNet clk_apb]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set kind [string range [[$inst getMaster] getName] 0 2]
+                set pin [[$iterm getMTerm] getName]
+                if {($kind eq "BUF" && $pin eq "A") || ($kind eq "ICG" && $pin eq "CLK")} {
+                    lappend next [[$inst getFirstOutput] getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+
+    # Crossing nets, judged on the tree as built
+    set crossing {}
+    foreach net $nets {
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set pin [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            if {[$iterm isOutputSignal]} {
+                set driver $pin
+            } else {
+                lappend pins $pin
+            }
+        }
+        if {$driver eq "" || [llength $pins] < 1} continue
+        set groups [crossing_groups [concat [list $driver] $pins] $blocks $row_top]
+        if {[llength $groups] > 1} {
+            lappend crossing [list $net $driver $groups]
+        }
+    }
+
+    set split 0
+    set added 0
+    set index 0
+    foreach entry $crossing {
+        lassign $entry net driver groups
+        set source [[lindex $driver 0] getInst]
+        set own {}
+        set others {}
+        foreach group $groups {
+            if {[lsearch -exact -index 0 $group [lindex $driver 0]] >= 0} {
+                set own [lsearch -all -inline -not -exact -index 0 $group [lindex $driver 0]]
+            } else {
+                lappend others $group
+            }
+        }
+        # A driver left with no loads on its own side moves to the first other group instead.
+        set move [expr {![llength $own]}]
+        foreach group $others {
+            set sx 0.0
+            set sy 0.0
+            foreach pin $group {
+                set sx [expr {$sx + [lindex $pin 1]}]
+                set sy [expr {$sy + [lindex $pin 2]}]
+            }
+            set x [expr {$sx / [llength $group]}]
+            set y [expr {$sy / [llength $group]}]
+            # A centroid over a macro goes to the macro's edge on the group's side, since
+            # legalization could take the copy to the far side.
+            if {$y > $row_bottom && $y < $row_top} {
+                foreach macro_block $blocks {
+                    lassign $macro_block left right
+                    if {$x > $left && $x < $right} {
+                        set x [expr {$x < ($left + $right) / 2 ? $left - $macro_halo - 0.5 : $right + $macro_halo + 0.5}]
+                    }
+                }
+            }
+            if {$move} {
+                $source setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                set move 0
+                continue
+            }
+            set copy [clock_side_copy $source $index $x $y]
+            incr index
+            incr added
+            # A copy fed from a clock gate gets a copy of the gate beside it, because the ICGx1
+            # gates are sized for a short stub and reached 120 ps of slew on the long wire.
+            set gate ""
+            if {[string match BUF* [[$source getMaster] getName]]} {
+                foreach iterm [[[$source findITerm A] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set gate [$iterm getInst]
+                    }
+                }
+            }
+            if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+                set gate_copy [clock_side_copy $gate $index $x $y]
+                incr index
+                incr added
+                [$copy findITerm A] disconnect
+                [$copy findITerm A] connect [[$gate_copy getFirstOutput] getNet]
+            }
+            foreach pin $group {
+                set iterm [lindex $pin 0]
+                $iterm disconnect
+                $iterm connect [[$copy getFirstOutput] getNet]
+            }
+        }
+        incr split
+        puts "Macro crossing: [$net getName] split into [llength $groups] groups"
+    }
+    puts "Macro crossings: $split clock nets split, $added driver and gate copies added"
+}
+
 # TREE
 proc build_clock_tree {} {
     global corners macro_name cts_buffers cts_root_buffer cts_wire_layer cts_cluster_size \
         cts_cluster_diameter cts_gate_cluster_size cts_gate_cluster_diameter cts_delay_buffer \
-        cts_balance_passes cts_macro_pins cts_macro_buffer cts_macro_feed_buffer cts_macro_lead \
+        cts_balance_passes cts_macro_pins cts_macro_buffer cts_macro_feed_buffer cts_macro_tree_lead \
         cts_macro_tolerance cts_macro_reach cts_macro_stage cts_macro_rounds cts_leaf_reach cts_gate_span
     set block [ord::get_db_block]
     set_wire_rc -clock -layer $cts_wire_layer
@@ -417,6 +615,7 @@ proc build_clock_tree {} {
         -apply_ndr none -dont_use_dummy_load -repair_clock_nets
     set_propagated_clock [all_clocks]
     split_long_leaves $cts_cluster_diameter $cts_leaf_reach
+    split_macro_crossings
     apply_trunk_rule
 
     # LEAF BALANCE
@@ -493,7 +692,7 @@ proc build_clock_tree {} {
         [$feed findITerm Y] connect $net
         [$buffer findITerm A] connect $net
         lappend pairs [dict create name macro_clock_buffer_$index feed macro_clock_feed_$index x $x y $y \
-            stage $cts_macro_stage delays 0 target [expr {[mean $driver_latencies] - $cts_macro_lead}]]
+            stage $cts_macro_stage delays 0 target [expr {[mean $driver_latencies] - $cts_macro_tree_lead}]]
         incr index
     }
 

@@ -66,10 +66,14 @@ set cts_balance_tolerance 14            ;# ps, half a delay buffer
 set cts_balance_passes 3
 set cts_macro_pins {rclk wclk}
 set cts_macro_buffer BUFx12_ASAP7_75t_L ;# one per macro pair, in its channel
-set cts_macro_feed_buffer BUFx4_ASAP7_75t_L
+set cts_macro_feed_buffer BUFx12_ASAP7_75t_L ;# drives up to the reach of wire
 set cts_macro_lead 50                   ;# ps at FF ahead of the flops that drive the macro inputs
+# Routing added 9 to 10 ps to the lead of every pair without a detour on run R5, so the tree aims
+# that much short of the routed lead.
+set cts_macro_tree_lead 40              ;# ps at FF on the tree's estimate
 set cts_macro_tolerance 6               ;# ps
-set cts_macro_reach 80                  ;# um from the pair's clock pins to a tap's driver
+# The east pair's only early tap, the root buffer, is 85 um from its clock pins.
+set cts_macro_reach 90                  ;# um from the pair's clock pins to a tap's driver
 set cts_macro_stage 45                  ;# ps from tap to macro pin at FF, first guess
 set cts_macro_rounds 8
 set cts_trunk_spacing 2                 ;# spacing multiple of the trunk rule
