@@ -161,6 +161,17 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router markers, sign-off passes
      - 13,843
      - 43,720
+   * - R6
+     - 24ac316 on R5
+     - 1
+     - GDS, R5's routed database through new ECO rounds
+     - +23.0 routed (R5), +21.9 after the ECO rounds
+     - 0, 0
+     - +28.6 SS, +4.9 FF after the ECO rounds
+     - 0
+     - 0 router markers, sign-off passes
+     - 13,843
+     - 43,720
    * - P2
      - e9c5b71
      - 1
@@ -184,4 +195,4 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 13,843
      - 43,046
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
