@@ -28,7 +28,7 @@ Outline
    * - views written
      - ``make views``: GDS, LEF abstract, netlists with and without physical cells, SPEF, flat SDC per mode, Liberty model at SS, TT and FF
 
-The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R6 the model check passes at SS, TT and FF within its 5 ps tolerance. The largest differences are 4.98 ps on the early ``clk_core`` latency and 4.95 ps of input setup at ``rdout_ready``, both at SS, so the tolerance is nearly used up there.
+The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R6 the model check passes at SS, TT and FF within its 5 ps tolerance, with the largest difference 1.21 ps (output setup at SS) and the clock latencies equal to the block's. The models' clock arcs assume the clock pin driven like the SDC's driver (a ``BUFx4``), and a top with another driver adds its own delay into the pin's 12.4 fF.
 
 Pins
 ----

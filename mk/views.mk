@@ -64,8 +64,9 @@ $(VIEWS_DIR)/timing/%/block.txt: $(VIEWS_DIR)/leman_fpu_func.sdc $(VIEWS_DIR)/le
 	VIEWS_CORNER=$* $(RUN_STA) flow/views/block_timing.tcl $(call VIEWS_STEP,block_$*)
 
 $(VIEWS_DIR)/leman_fpu_%.lib: $(VIEWS_DIR)/timing/%/block.txt $(VIEWS_DB) flow/views/model.tcl \
-    flow/views/common.tcl | $(LIBS)
+    flow/views/model_clock.tcl flow/views/common.tcl | $(LIBS)
 	VIEWS_CORNER=$* $(RUN_VIEWS) flow/views/model.tcl $(call VIEWS_STEP,model_$*)
+	VIEWS_CORNER=$* $(RUN_STA) flow/views/model_clock.tcl $(call VIEWS_STEP,model_clock_$*)
 
 # MODEL CHECK
 # VIEWS_MODEL_CORNER puts another corner's model against each block corner, which must fail.

@@ -61,9 +61,40 @@ The whole sign-off run (``signoff run signoff/leman_fpu.toml --record -j 10`` on
      - OPEN, electrical and rtl open
      - OPEN, rtl open
 
-Hold at FF is +4.9 ps (``u_completion.entries[24]`` to ``u_completion.cmpl_flags[0]``), as after R5's first round (+4.7 ps). R5's second round rerouted 9 more nets and read +8.1 ps. The views were written again from R6's final database. Their model check passes at SS, TT and FF, and the largest difference is 4.98 ps (``clk_core`` early latency at SS) against the 5 ps tolerance. The scan shift simulation passes on R6's final database (8 chains, 5,176 flops, 802 shifts).
+Hold at FF is +4.9 ps (``u_completion.entries[24]`` to ``u_completion.cmpl_flags[0]``), as after R5's first round (+4.7 ps). R5's second round rerouted 9 more nets and read +8.1 ps. The views were written again from R6's final database. Their model check passed at SS, TT and FF, but with 4.98 ps of the 5 ps tolerance used (``clk_core`` early latency at SS). The scan shift simulation passes on R6's final database (8 chains, 5,176 flops, 802 shifts).
 
 R6 was not built from a clean checkout in one ``make signoff``. Its stages up to the final database are R5's, and their stamps match this commit's inputs, so a clean build reaches the same database before the ECO rounds. The ECO rounds ran with ``make eco`` three times, as ``make signoff`` runs them.
+
+Timing models: the clock port
+-----------------------------
+
+The model check's differences on the clock grew from FF (+3.3 ps) to SS (+4.98 ps), so they had a cause. The models were written from an SDC without driving cells, as the kit's tools need, and with each input's slew in their place, the clock ports included. The ``clk_core`` port net is resistive (7.85 fF of its 11 to 12 fF is wire), and an ideal edge at the port reaches the root buffer 5.3 ps later and slower (about 74 ps against 57 ps of slew) than the ``BUFx4`` of the SDC does. The models' clock tree paths were therefore 7.6 to 8.4 ps slow at SS, and the check's wrapper, which drives the model pin as one lump, took some of that back.
+
+The clock ports now keep their driver when the model is written, and ``flow/views/model_clock.tcl`` measures that driver's delay into the model's pin in the check's wrapper and takes it out of every arc of the clock (23.6 ps rising on ``clk_core`` at SS, 1,918 tables of ``clk_core`` and 264 of ``clk_apb`` at each corner). The script stops on any table line that it can't parse and on a clock with no arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model check at SS, difference
+     - before
+     - after
+   * - output setup slack
+     - −3.00 ps
+     - +1.21 ps
+   * - input setup slack
+     - +4.95 ps
+     - −0.37 ps
+   * - input hold slack
+     - −2.86 ps
+     - +0.95 ps
+   * - ``clk_core`` latency early / late
+     - +4.98 / +3.14 ps
+     - 0.00 / 0.00 ps
+   * - ``clk_apb`` latency early / late
+     - +2.75 / +0.33 ps
+     - 0.00 / 0.00 ps
+
+TT and FF agree as closely (largest 1.14 and 1.01 ps). The check still fails on a wrong view: the SS model against the block at FF fails 7 of 7 checks. Output hold stays a printed note (+33.4 ps at SS), since the model keeps only the longest clock-to-output.
 
 Clock skew after routing: cause
 -------------------------------

@@ -24,15 +24,30 @@ close $in
 
 # MODEL CONSTRAINTS
 # write_timing_model counts a port's driving cell into the arcs, and the top counts its own driver
-# again. The model is therefore written without driving cells, with each input's slew from this
-# session in their place, so that the first stages inside see the slew they see here.
+# again. Data inputs are therefore written without driving cells, with each input's slew from this
+# session in their place, so that the first stages inside see the slew they see here. Clock ports
+# keep their driver, because an ideal ramp on the resistive port net adds a wire delay and a slower
+# root slew that the block never sees. model_clock.tcl takes the driver's delay out afterwards.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 set out [open $timing_dir/model.sdc w]
 foreach line $sdc_lines {
-    if {![string match "set_driving_cell *" $line]} {
+    if {[string match "set_driving_cell *" $line]
+        && ![regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> name]} {
+        error "unparsed driving cell line: $line"
+    }
+    if {![string match "set_driving_cell *" $line] || $name in $clock_ports} {
         puts $out $line
     }
 }
 foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
     foreach side {min max} {
         foreach edge {rise fall} {
             set slew [get_property $port slew_${side}_$edge]

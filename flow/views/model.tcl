@@ -11,11 +11,3 @@ read_spef $views_dir/$design_name.spef
 read_sdc $views_dir/timing/$corner/model.sdc
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $work_dir/${design_name}_$corner.lib
-set in [open $work_dir/${design_name}_$corner.lib]
-set text [read $in]
-close $in
-set out [open $views_dir/${design_name}_$corner.lib w]
-puts $out "/* $generated */"
-puts $out "/* Corner $corner, mode func. Inputs at the slews of the SDC's drivers, without the drivers. */"
-puts -nonewline $out $text
-close $out
