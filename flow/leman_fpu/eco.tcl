@@ -96,14 +96,22 @@ proc buffer_far_loads {inst} {
             lappend far [get_pins [$load_inst getName]/[$mterm getName]]
         }
     }
+    if {![llength $far]} {
+        puts "ECO: [$inst getName] has no far load to buffer"
+        return 0
+    }
     set net [get_nets -of_objects [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]]]
     puts "ECO: [$inst getName] keeps [expr {[llength $loads] - [llength $far]}] loads, a buffer takes [llength $far]"
     insert_buffer -buffer_cell $::eco_slew_buffer -net $net -load_pins $far \
         -location [list [microns $x0] [microns $y0]] -buffer_name eco_slew_buffer -net_name eco_slew_net
+    return 1
 }
 
+# A buffered net keeps its old extracted parasitics in the timer, so its driver is not judged again
+# in the same round, and the next round reads it on new wires.
 proc repair_limit_drivers {} {
     set left {}
+    set buffered [dict create]
     for {set pass 1} {$pass <= 6} {incr pass} {
         set pins [limit_violators]
         if {![llength $pins]} {
@@ -141,8 +149,14 @@ proc repair_limit_drivers {} {
             set master [[$inst getMaster] getName]
             set next [stronger_master $master]
             if {$next eq ""} {
-                buffer_far_loads $inst
-                incr resized
+                if {[dict exists $buffered $name]} {
+                    lappend left "$pin_name (driver $name buffered in this round)"
+                } elseif {[buffer_far_loads $inst]} {
+                    dict set buffered $name 1
+                    incr resized
+                } else {
+                    lappend left "$pin_name (driver $name is a $master)"
+                }
                 continue
             }
             puts "ECO: pass $pass, $pin_name over its limit: $name $master -> $next"
