@@ -172,6 +172,17 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router markers, sign-off passes
      - 13,843
      - 43,720
+   * - R7
+     - 2606448
+     - 1
+     - GDS, one ECO round
+     - +49.8 after the tree, −6.0 global route, +7.5 routed
+     - 0, 0
+     - +21.4 SS, +4.5 FF routed
+     - 0
+     - 0 router markers
+     - 13,843
+     - 43,721 routed
    * - P2
      - e9c5b71
      - 1
@@ -195,4 +206,4 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 13,843
      - 43,046
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.

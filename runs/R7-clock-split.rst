@@ -1,0 +1,65 @@
+Clock nets split at the macros (R7)
+===================================
+
+.. image:: R7_route.png
+   :width: 600
+
+R7 after detailed routing, before its ECO round.
+
+R7 took R5's placed database (RTL of commit e180c85) through a tree stage that splits every clock net crossing a register-file macro, and through routing, at 8 threads. Its tree stage is the flow of commit 2606448, merged with the ECO step of commit fd16479 for the ECO round.
+
+Cause and fix
+-------------
+
+On R5 the routed skew over the ``clk_core`` flops was 73.2 ps against 28.4 ps on the tree's estimate, and five tree nets with pins on both sides of a macro made the late tail, because the router takes them round the north edge of the macro row (runs/R6-eco-drivers.rst). The tree stage now splits every tree net (leaves, gate trunks, gated and ungated branches) whose pins below the row's north edge lie on both sides of a macro. The net is cut at the middle of each macro block it spans until no group spans one, and each group beyond the driver's own gets a copy of the driver at its centroid, fed from the same net. A copy fed from a clock gate gets a copy of the gate beside it, since an ``ICGx1`` on the long wire gave 100 to 120 ps of slew in a first trial. The balance then runs as before. On R5's placement the step split 27 nets and added 35 copies.
+
+The macro taps now aim at 40 ps of lead on the tree's estimate, because routing added 9 to 10 ps to every pair without a detour on R5. The tap search reaches 90 um, so that pair 3 can take the root buffer (85 um away), and the feed buffer is a ``BUFx12``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R5
+     - R7
+   * - skew on the tree's estimate, SS / FF
+     - 28.4 / 31.8 ps
+     - 23.7 / 26.9 ps
+   * - setup at SS after the tree
+     - +49.0 ps
+     - +49.8 ps
+   * - hold at SS / FF after the tree
+     - +21.9 / +9.7 ps
+     - +22.0 / +7.8 ps
+   * - hold buffers at the tree
+     - 958
+     - 880
+   * - global routes before repair, setup SS / hold FF
+     - −58.4 / −23.2 ps
+     - −20.6 / +2.1 ps
+   * - global routes after repair, setup SS / hold FF
+     - +27.6 / +7.7 ps
+     - −6.0 / +6.9 ps
+   * - detailed routing
+     - 7 iterations to 0 markers, about 95 min
+     - 7 iterations to 0 markers (15,827, 3,061, 2,385, 80, 17, 17, 0), 87 min
+   * - routed setup SS / hold FF
+     - +23.0 / +4.8 ps
+     - +7.5 / +4.5 ps
+   * - routed skew at SS (``make metrics``)
+     - 73.2 ps
+     - 42.9 ps
+   * - insertion delay at SS (limit 275 ps)
+     - 270.5 ps
+     - 272.5 ps
+   * - macro lead at FF, pairs 0 to 3
+     - 58.1, 71.7, 63.3, 43.6 ps
+     - 42.5, 55.9, 47.6, 33.0 ps
+
+The split took the routed skew from 73.2 to 42.9 ps, and the routed arrivals now lie between 254.3 and 297.2 ps (250.0 to 323.2 ps on R6, which has R5's tree). It does not reach the plan's 30 ps. Pairs 1 and 2 now meet the macro lead, but pairs 0 and 3 are 1.5 and 11 ps short of its lower bound: their leads grew less in routing than R5's pairs did, because the split removed the detours behind their driving flops. Setup after routing is 15.5 ps lower than R5's, and repair on global routes lost 34 ps in its incremental reroute (+32.5 ps read by the repair, −6.0 ps after the reroute).
+
+ECO
+
+Not checked: sign-off on R7, its power ratios, views and scan shift, unless stated above.
