@@ -291,4 +291,4 @@ The chip's register file will come with its own views, and these paths must be t
 Open items
 ----------
 
-The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R6 they are the ``rtl`` check's misreading of merged registers and the plan's clock skew and macro-lead targets. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
+The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R6 they are the ``rtl`` check's misreading of merged registers and the plan's clock skew and macro-lead targets. Run R7, with a tree that splits the clock nets crossing the macros, reads 42.9 ps of skew and the leads 42.5, 55.9, 47.6 and 33.0 ps after routing, but has not been through the whole sign-off, so the figures here stay R6's. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
