@@ -60,6 +60,18 @@ Results
 
 The split took the routed skew from 73.2 to 42.9 ps, and the routed arrivals now lie between 254.3 and 297.2 ps (250.0 to 323.2 ps on R6, which has R5's tree). It does not reach the plan's 30 ps. Pairs 1 and 2 now meet the macro lead, but pairs 0 and 3 are 1.5 and 11 ps short of its lower bound: their leads grew less in routing than R5's pairs did, because the split removed the detours behind their driving flops. Setup after routing is 15.5 ps lower than R5's, and repair on global routes lost 34 ps in its incremental reroute (+32.5 ps read by the repair, −6.0 ps after the reroute).
 
-ECO
+ECO round
+---------
 
-Not checked: sign-off on R7, its power ratios, views and scan shift, unless stated above.
+One ECO round (``make eco``, flow of commit fd16479) read 62 slew limits on the routed database and no setup miss. ``repair_design`` resized 19 cells and added 10 buffers. The driver step then resized 3 inverters and buffered the far loads of three ``SDFHx1`` fill-buffer flops (the scan flop has no larger drive that the flow uses), and one hold buffer was added. 35 cells were changed, 90 nets rerouted, and detailed routing converged to 0 markers in four iterations (744, 117, 109, 0) in 50 minutes. The flow then read +7.9 ps setup at SS and +11.3 ps and +0.0 ps hold at SS and FF. A first attempt at this round was stopped after its driver step had buffered one flop again in each pass, since the buffered net kept its old extracted parasitics in the timer. The step now buffers a driver once a round (commit fd16479).
+
+A whole sign-off run on R7's final database (``signoff run signoff/leman_fpu.toml -j 14`` in a separate checkout of this flow, not recorded, 16 minutes) ended in SIGNOFF FAIL with 26 groups passing. The ``rtl`` tool row is open as on R6. ``rebuilt`` could not run, because no views had been written from R7. ``record`` failed on one figure against R6's recorded ones (1,878 excepted endpoints against 1,876). Every other group passes:
+
+- setup +9.3 / +129.8 / +196.9 ps at SS / TT / FF, at ``rdout_ready`` into the read-out port gate,
+- hold +11.3 / +3.4 / +0.035 ps at SS / TT / FF, on the scan hop from ``u_fill_buffer.buffer_data[19]`` to ``u_rdout_buffer.rdout_data[40]/SI``, which the round buffered for slew,
+- port skew 17.1 ps at SS (R6 45.9 ps), clock slew 32.9 ps at TT (R6 57.9 ps),
+- electrical, DRC, LVS, IR (1.80% and 1.69%), mutants and gate simulation pass.
+
+Hold at FF passes by 0.035 ps, so R7 has no margin there, and setup has 9.3 ps against R6's 21.9 ps.
+
+Not run on R7: the recorded sign-off, views, ``make power`` and the scan shift simulation.
