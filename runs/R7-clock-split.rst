@@ -65,13 +65,49 @@ ECO round
 
 One ECO round (``make eco``, flow of commit fd16479) read 62 slew limits on the routed database and no setup miss. ``repair_design`` resized 19 cells and added 10 buffers. The driver step then resized 3 inverters and buffered the far loads of three ``SDFHx1`` fill-buffer flops (the scan flop has no larger drive that the flow uses), and one hold buffer was added. 35 cells were changed, 90 nets rerouted, and detailed routing converged to 0 markers in four iterations (744, 117, 109, 0) in 50 minutes. The flow then read +7.9 ps setup at SS and +11.3 ps and +0.0 ps hold at SS and FF. A first attempt at this round was stopped after its driver step had buffered one flop again in each pass, since the buffered net kept its old extracted parasitics in the timer. The step now buffers a driver once a round (commit fd16479).
 
-A whole sign-off run on R7's final database (``signoff run signoff/leman_fpu.toml -j 14`` in a separate checkout of this flow, not recorded, 16 minutes) ended in SIGNOFF FAIL with 26 groups passing. The ``rtl`` tool row is open as on R6. ``rebuilt`` could not run, because no views had been written from R7. ``record`` failed on one figure against R6's recorded ones (1,878 excepted endpoints against 1,876). Every other group passes:
+A second round (``make eco``, commit 8063a5e) read no violation at any corner and left the final files as they were, so R7's final database is the one after round 1.
 
-- setup +9.3 / +129.8 / +196.9 ps at SS / TT / FF, at ``rdout_ready`` into the read-out port gate,
-- hold +11.3 / +3.4 / +0.035 ps at SS / TT / FF, on the scan hop from ``u_fill_buffer.buffer_data[19]`` to ``u_rdout_buffer.rdout_data[40]/SI``, which the round buffered for slew,
-- port skew 17.1 ps at SS (R6 45.9 ps), clock slew 32.9 ps at TT (R6 57.9 ps),
-- electrical, DRC, LVS, IR (1.80% and 1.69%), mutants and gate simulation pass.
+Recorded sign-off
+-----------------
 
-Hold at FF passes by 0.035 ps, so R7 has no margin there, and setup has 9.3 ps against R6's 21.9 ps.
+Views were written from R7's final database (``make views``, committed as 45947a2), and the model check (``make views-check``) passes at SS, TT and FF, largest difference 1.32 ps (output setup at SS). The whole ``signoff run signoff/leman_fpu.toml --record -j 7`` on commit 45947a2 took 24.6 minutes beside another run and ended in SIGNOFF OPEN: 28 groups pass, and only the ``rtl`` check's 'tool:' row is open, as on R6. Its figures are in runs/signoff.csv (commit e552a69).
 
-Not run on R7: the recorded sign-off, views, ``make power`` and the scan shift simulation.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R6 (recorded on f575ddd)
+     - R7 (recorded on 45947a2)
+   * - setup SS / TT / FF
+     - +21.9 / +163.1 / +225.7 ps
+     - +9.3 / +129.8 / +196.9 ps
+   * - hold SS / TT / FF
+     - +28.6 / +16.4 / +4.9 ps
+     - +11.3 / +3.4 / +0.035 ps
+   * - port skew at SS (limit 58.8 ps)
+     - 45.9 ps
+     - 17.1 ps
+   * - clock slew at TT (limit 60 ps)
+     - 57.9 ps
+     - 32.9 ps
+   * - IR drop VDD / VSS
+     - 1.80 / 1.69%
+     - 1.80 / 1.69%
+   * - cell area
+     - 6,305.3 um2
+     - 6,311.6 um2
+
+The worst setup path is ``rdout_ready`` into the enable of a read-out port clock gate, at every corner. The worst hold path at every corner is the scan hop from ``u_fill_buffer.buffer_data[19]`` to ``u_rdout_buffer.rdout_data[40]/SI``, whose driver the ECO round buffered for slew. The round repaired hold with a 5 ps margin on its global-route estimate, and the extracted wires left +0.035 ps at FF, so R7 meets hold with no margin on that hop.
+
+Project checks on R7's final database:
+
+- ``make power`` (1,145 s at 4 threads): full load 17.774 mW in standard cells, idle 10.2% (limit 15%), partial load 58.6% (limit 60%), upper half 56.6%, alternate 60.3%.
+- ``make metrics``: skew 43.6 ps at SS (limit 30 ps), insertion delay 273.1 ps (project limit 275 ps), port-register arrival 272.0 ps, macro lead 42.2, 56.4, 47.3 and 32.3 ps at FF (50 +- 6 ps: pair 2 meets it; pair 1 is 0.4 ps over, pairs 0 and 3 under), SLVT 0.6% (245 cells), 43,735 cells, utilization 55.3% at the floorplan and 62.4% now.
+- ``tests/scan/run_scan_sim.py`` on the final database: 8 chains, 5,176 flops, 802 shifts, no mismatch.
+
+Against R6, R7 trades setup and hold margin for a tree that is better balanced where sign-off judges it: port skew fell from 45.9 to 17.1 ps and clock slew from 57.9 to 32.9 ps, and the plan's skew from 73.1 to 43.6 ps. Partial-load power is 0.2 points higher and 1.4 points under its limit.
+
+.. image:: R7_final.png
+   :width: 600
+
+R7's final database after its ECO round.

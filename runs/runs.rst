@@ -175,14 +175,14 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
    * - R7
      - 2606448
      - 1
-     - GDS, one ECO round
-     - +49.8 after the tree, −6.0 global route, +7.5 routed
+     - GDS, one ECO round, recorded sign-off (45947a2)
+     - +49.8 after the tree, −6.0 global route, +7.5 routed, +9.3 after the ECO round
      - 0, 0
-     - +21.4 SS, +4.5 FF routed
+     - +11.3 SS, +0.035 FF after the ECO round
      - 0
-     - 0 router markers
+     - 0 router markers, sign-off passes
      - 13,843
-     - 43,721 routed
+     - 43,735
    * - P2
      - e9c5b71
      - 1
