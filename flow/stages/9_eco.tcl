@@ -23,7 +23,10 @@ read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
 set block [ord::get_db_block]
 
 # VIOLATIONS
-# Hold is judged with scan_en and scan_mode free, as at the tree, so that shift paths count.
+# Hold is judged with scan_en and scan_mode free, as at the tree, so that shift paths count. A hold
+# slack under the round's own margin also starts a round: on run R7 the first round repaired hold
+# with that margin on its estimate of the rerouted nets, and their extracted wires then left
+# +0.035 ps at FF, which a round that waits for a violation never sees.
 report_corners $report_dir/9_eco_before_corners.txt
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set scan_loops [scan_loop_pins]
@@ -36,8 +39,11 @@ foreach corner $corners {
     if {[sta::worst_slack_scene $scene max] < 0} {
         lappend failing "setup at $corner"
     }
-    if {[sta::worst_slack_scene $scene min] < 0} {
+    set hold [sta::worst_slack_scene $scene min]
+    if {$hold < 0} {
         lappend failing "hold at $corner"
+    } elseif {$hold < $eco_hold_margin * 1e-12} {
+        lappend failing [format "hold at %s under its %g ps margin (%.3f ps)" $corner $eco_hold_margin [expr {$hold * 1e12}]]
     }
 }
 set slew_misses [sta::max_slew_violation_count]
@@ -46,7 +52,7 @@ if {$slew_misses || $cap_misses} {
     lappend failing "$slew_misses slew and $cap_misses capacitance limits"
 }
 if {![llength $failing]} {
-    puts "ECO: no violation at any corner, final views left as they are"
+    puts "ECO: no violation at any corner and hold within its margin, final views left as they are"
     exit
 }
 puts "ECO: repairing [join $failing {, }]"
