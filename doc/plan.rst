@@ -238,30 +238,30 @@ Cells per unit. The statement estimates the lane at about 34,000 cells, the coll
 
    * - unit
      - statement
-     - synthesized (R3)
-     - routed (R3, after the ECO round)
+     - synthesized (R7)
+     - final (R7, after the ECO round)
    * - FMA lane
      - 34,000
-     - 21,765
-     - 20,287
+     - 21,568
+     - 20,097
    * - collectors, crossbar and bank arbiter
      - 8,000
      - 7,365
-     - 6,675
+     - 6,683
    * - writeback, control and APB
      - 6,000
-     - 11,786
-     - 10,998
+     - 11,788
+     - 11,039
    * - tree, repair, hold and port buffers, ties
      - none
      - 7
-     - 6,514
+     - 5,916
    * - all
      - about 50,000
-     - 40,923
-     - 44,474
+     - 40,728
+     - 43,735
 
-The lane came out at 64% of its estimate and writeback and control at twice theirs, which hold the eight merge registers with their multiplexers, the 128 write-pending bits and the fill and read-out buffers. The synthesized counts are from R3's netlist, the routed ones from ``make metrics`` on its final database. The locked limits plan 100,000 cells as a ceiling on purpose, since synthesis settings alone move the count by half.
+The lane came out at 59% of its estimate and writeback and control at almost twice theirs, which hold the eight merge registers with their multiplexers, the 128 write-pending bits and the fill and read-out buffers. The synthesized counts are from R7's netlist (the RTL of e180c85), grouped by top-level instance as ``make metrics`` groups them, and the final ones from ``make metrics`` on R7's final database. Of the 1,471 lane cells between the two columns, 1,013 are synthesis ``BUFx2`` cells, none of which the final netlist holds under a lane name; the flow's own buffers carry no unit name and are counted in the fourth row. The locked limits plan 100,000 cells as a ceiling on purpose, since synthesis settings alone move the count by half.
 
 Area. The estimate of 48,000 cells at about 0.14 um2 each is 6,700 um2 of cells. With the macros (8 x 281 um2) that is 9,000 um2, and at 56% the core is about 16,000 um2, or about 155 x 103 um. The first synthesis sets the real figure.
 
