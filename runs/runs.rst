@@ -183,6 +183,17 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router markers, sign-off passes
      - 13,843
      - 43,735
+   * - R8
+     - R7's flow with two tree changes (runs/R8-tree-trial.rst)
+     - 1
+     - detailed routing, stopped
+     - +50.5 after the tree, +5.1 global route, −3.7 routed
+     - 0, −3.7
+     - +28.8 SS, +4.4 FF routed
+     - 0
+     - 0 router markers
+     - 13,843
+     - not counted
    * - P2
      - e9c5b71
      - 1
@@ -206,4 +217,4 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 13,843
      - 43,046
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
