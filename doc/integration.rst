@@ -163,7 +163,7 @@ Both clocks are timed with the default 50% waveform, and every flop takes the ri
 
 The mean arrival is sign-off's, and it is the point from which the port budgets below count. The plan aims at about 250 ps at SS. The chip should clock the block's neighbours late by this insertion delay, so that each side keeps the budget given to it. The project's metric script reads the same figure as sign-off since it reads the stage's SPEF.
 
-Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R7 the metric script gives 42.2, 56.4, 47.3 and 32.3 ps for the four pairs at FF, so the macro clock lead is met for pair 2 and open for the other three (pair 1 by 0.4 ps). The tree aimed every pair at 40 ps on its estimate, and routing moved the leads by +2.5, +9.0, +5.1 and −6.3 ps; pair 3's only early tap is the root buffer, 85 um from its clock pins. Hold at the macro inputs passes at FF.
+Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R7 the metric script gives 42.2, 56.4, 47.3 and 32.3 ps for the four pairs at FF, so the macro clock lead is met for pair 2 and open for the other three (pair 1 by 0.4 ps). The tree aimed every pair at 40 ps on its estimate, and routing moved the leads by +3.5, +9.0, +5.1 and −6.3 ps; pair 3's only early tap is the root buffer, 85 um from its clock pins. Hold at the macro inputs passes at FF.
 
 Resets
 ------
