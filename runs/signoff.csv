@@ -1,16 +1,16 @@
 name,figure,value
 leman_fpu,bench_simd16_interval_cycles,16
-leman_fpu,cell_area_um2,6311.62
+leman_fpu,cell_area_um2,6311.7
 leman_fpu,core_area_um2,13842.7
 leman_fpu,die_area_um2,14366.6
 leman_fpu,die_aspect,1.50387
 leman_fpu,excepted_endpoints,1878
 leman_fpu,exceptions,12
-leman_fpu,hold_slack_ns,3.5e-05
+leman_fpu,hold_slack_ns,0.00545
 leman_fpu,max_delays_ns,6.176
 leman_fpu,period_ns,1.176
 leman_fpu,power_mw,78.5047
-leman_fpu,setup_slack_ns,0.009323
+leman_fpu,setup_slack_ns,0.008833
 leman_fpu,synth_cells,40728
 leman_fpu,timed_endpoints,23976
-leman_fpu,wire_length_um,406803
+leman_fpu,wire_length_um,406806
