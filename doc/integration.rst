@@ -3,7 +3,7 @@ Leman-FPU integration note
 
 ``leman_fpu`` is a flat ASAP7 hard macro with one supply pair (VDD, VSS), two asynchronous clocks (``clk_core`` at 850 MHz, ``clk_apb`` at 100 MHz) and eight ``fakeregfile_128x64`` register-file macros inside. This note gives what the chip needs to place, connect, time and test it. The ports and their behaviour are specified in the Leman-FPU interface specification, and the reasons for the sizes below are in the Leman-FPU design plan.
 
-The block is not signed off. Figures come from run R7 (R5's placed database with the RTL of e180c85, the tree and routing of the flow at 2606448 and the ECO round of the flow at fd16479, with its recorded sign-off on commit 45947a2) unless a row names another run, and they will change with the signed-off run. Requirements are marked as such and do not change.
+The block is not signed off. Figures come from run R7 (R5's placed database with the RTL of e180c85, the tree and routing of the flow at 2606448 and the ECO rounds of the flows at fd16479 and a05055c, with its recorded sign-off on commit bf1df11) unless a row names another run, and they will change with the signed-off run. Requirements are marked as such and do not change.
 
 .. image:: ../runs/R7_final.png
    :width: 480
@@ -24,7 +24,7 @@ Outline
    * - macro row
      - four pairs of 8.36 x 33.6 um macros, x 16.04 to 130.92 um, y 9.19 to 42.79 um
    * - standard cells
-     - 43,735 without taps and fill, 62.4% utilization
+     - 43,736 without taps and fill, 62.4% utilization
    * - views written
      - ``make views``: GDS, LEF abstract, netlists with and without physical cells, SPEF, flat SDC per mode, Liberty model at SS, TT and FF
 
@@ -152,18 +152,18 @@ Both clocks are timed with the default 50% waveform, and every flop takes the ri
      - 10 ns
      - 10 ns
    * - mean arrival at the port registers, SS (R7)
-     - 273.1 ps
+     - 273.4 ps
      - 128.0 ps
    * - mean arrival at the port registers, TT (R7)
-     - 202.7 ps
+     - 203.0 ps
      - 93.5 ps
    * - mean arrival at the port registers, FF (R7)
-     - 164.2 ps
+     - 164.5 ps
      - 74.8 ps
 
 The mean arrival is sign-off's, and it is the point from which the port budgets below count. The plan aims at about 250 ps at SS. The chip should clock the block's neighbours late by this insertion delay, so that each side keeps the budget given to it. The project's metric script reads the same figure as sign-off since it reads the stage's SPEF.
 
-Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R7 the metric script gives 42.2, 56.4, 47.3 and 32.3 ps for the four pairs at FF, so the macro clock lead is met for pair 2 and open for the other three (pair 1 by 0.4 ps). The tree aimed every pair at 40 ps on its estimate, and routing moved the leads by +3.5, +9.0, +5.1 and −6.3 ps; pair 3's only early tap is the root buffer, 85 um from its clock pins. Hold at the macro inputs passes at FF.
+Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R7 the metric script gives 42.0, 56.9, 48.2 and 32.8 ps for the four pairs at FF, so the macro clock lead is met for pair 2 and open for the other three (pair 1 by 0.9 ps). The tree aimed every pair at 40 ps on its estimate, and routing moved the leads by +3.5, +9.0, +5.1 and −6.3 ps; pair 3's only early tap is the root buffer, 85 um from its clock pins. Hold at the macro inputs passes at FF, with +5.5 ps at bank 7 (pair 3), the block's worst hold path at FF.
 
 Resets
 ------
@@ -291,4 +291,4 @@ The chip's register file will come with its own views, and these paths must be t
 Open items
 ----------
 
-The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R7 they are the ``rtl`` check's misreading of merged registers, and the plan's clock skew (43.6 ps against 30 ps) and macro-lead targets (three of four pairs outside 50 ± 6 ps). Hold at FF passes with +0.035 ps on one scan hop, and setup at SS with +9.3 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
+The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R7 they are the ``rtl`` check's misreading of merged registers, and the plan's clock skew (43.7 ps against 30 ps) and macro-lead targets (three of four pairs outside 50 ± 6 ps). Hold at FF passes with +5.5 ps, and setup at SS with +8.8 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.

@@ -255,11 +255,11 @@ Cells per unit. The statement estimates the lane at about 34,000 cells, the coll
    * - tree, repair, hold and port buffers, ties
      - none
      - 7
-     - 5,916
+     - 5,917
    * - all
      - about 50,000
      - 40,728
-     - 43,735
+     - 43,736
 
 The lane came out at 59% of its estimate and writeback and control at almost twice theirs, which hold the eight merge registers with their multiplexers, the 128 write-pending bits and the fill and read-out buffers. The synthesized counts are from R7's netlist (the RTL of e180c85), grouped by top-level instance as ``make metrics`` groups them, and the final ones from ``make metrics`` on R7's final database. Of the 1,471 lane cells between the two columns, 1,013 are synthesis ``BUFx2`` cells, none of which the final netlist holds under a lane name; the flow's own buffers carry no unit name and are counted in the fourth row. The locked limits plan 100,000 cells as a ceiling on purpose, since synthesis settings alone move the count by half.
 

@@ -39,5 +39,5 @@ Known limits
 - The register-file macro has a typical-only timing view, so every path through it is an estimate at SS and FF, and its power is the specification's 4 mW plus what its Liberty states.
 - The timing models carry no derate and the longest clock-to-output only, so hold at the block's outputs reads better at the top than in the block.
 - The sign-off command's ``rtl`` check reports 518 writeback registers as different from the RTL, because it pairs registers by name while synthesis merges equal ones. The project lists this as a fault of the check (tests/tool/rtl_merge shows it on a 40-line design), with equivalence to the synthesized netlist and gate simulation standing in. While that row is pending, the verdict can be SIGNOFF OPEN at best, and ``--release`` cannot pass.
-- The README lists the open items of the latest run, each with its best figure and what limits it. On run R7, the latest with a recorded sign-off (commit 45947a2, SIGNOFF OPEN with only the ``rtl`` row above open), they are the plan's clock skew (43.6 ps against 30 ps) and macro-lead targets (42.2, 56.4, 47.3 and 32.3 ps against 50 ± 6 ps). Both clock figures move in routing, where a few tree nets are routed round the macro row or round congestion at up to three times the length that the tree stage timed.
-- R7 meets hold at FF with +0.035 ps on one scan hop, which leaves no margin for a difference between the flow's extraction and the chip's.
+- The README lists the open items of the latest run, each with its best figure and what limits it. On run R7, the latest with a recorded sign-off (commit bf1df11, SIGNOFF OPEN with only the ``rtl`` row above open), they are the plan's clock skew (43.7 ps against 30 ps) and macro-lead targets (42.0, 56.9, 48.2 and 32.8 ps against 50 ± 6 ps). Both clock figures move in routing, where a few tree nets are routed round the macro row or round congestion at up to three times the length that the tree stage timed.
+- R7 meets hold at FF with +5.5 ps (write data into bank 7) and setup at SS with +8.8 ps.

@@ -65,49 +65,66 @@ ECO round
 
 One ECO round (``make eco``, flow of commit fd16479) read 62 slew limits on the routed database and no setup miss. ``repair_design`` resized 19 cells and added 10 buffers. The driver step then resized 3 inverters and buffered the far loads of three ``SDFHx1`` fill-buffer flops (the scan flop has no larger drive that the flow uses), and one hold buffer was added. 35 cells were changed, 90 nets rerouted, and detailed routing converged to 0 markers in four iterations (744, 117, 109, 0) in 50 minutes. The flow then read +7.9 ps setup at SS and +11.3 ps and +0.0 ps hold at SS and FF. A first attempt at this round was stopped after its driver step had buffered one flop again in each pass, since the buffered net kept its old extracted parasitics in the timer. The step now buffers a driver once a round (commit fd16479).
 
-A second round (``make eco``, commit 8063a5e) read no violation at any corner and left the final files as they were, so R7's final database is the one after round 1.
+A second round (``make eco``, commit 8063a5e) read no violation at any corner and left the final files as they were.
+
+First recorded sign-off
+-----------------------
+
+Views were written from that database (commit 45947a2), and the whole ``signoff run signoff/leman_fpu.toml --record -j 7`` on commit 45947a2 took 24.6 minutes beside another run and ended in SIGNOFF OPEN: 28 groups pass, and only the ``rtl`` check's 'tool:' row is open, as on R6. Hold passed at FF by +0.035 ps on the scan hop from ``u_fill_buffer.buffer_data[19]`` to ``u_rdout_buffer.rdout_data[40]/SI``, whose driver the first round had buffered for slew. The round had repaired hold with its 5 ps margin on its estimate of the rerouted nets, and the extracted wires left almost none; a later round only started on a violation, so it never saw that. ``make power`` gave idle 10.2% and partial load 58.6%, and ``make metrics`` skew 43.6 ps and leads 42.2, 56.4, 47.3 and 32.3 ps.
+
+Second ECO round
+----------------
+
+From commit a05055c a hold slack under the round's own 5 ps margin also starts a round (flow/stages/9_eco.tcl, shown to start on this database before the round ran). The second round on R7 read +0.035 ps at FF, added one hold buffer, rerouted 11 nets and converged to 0 markers in six iterations (165, 57, 64, 8, 8, 0); the round took 61 minutes. The flow then read setup +8.6 ps at SS and hold +20.9 ps at SS and +5.5 ps at FF, and a third round found nothing to do. ``make signoff`` runs up to three rounds, as many as were run here.
 
 Recorded sign-off
 -----------------
 
-Views were written from R7's final database (``make views``, committed as 45947a2), and the model check (``make views-check``) passes at SS, TT and FF, largest difference 1.32 ps (output setup at SS). The whole ``signoff run signoff/leman_fpu.toml --record -j 7`` on commit 45947a2 took 24.6 minutes beside another run and ended in SIGNOFF OPEN: 28 groups pass, and only the ``rtl`` check's 'tool:' row is open, as on R6. Its figures are in runs/signoff.csv (commit e552a69).
+Views were written again (commit bf1df11), and the model check passes at SS, TT and FF, largest difference 1.32 ps (output setup at SS). The whole ``signoff run signoff/leman_fpu.toml --record -j 10`` on commit bf1df11 ended in SIGNOFF OPEN: 28 groups pass, and only the ``rtl`` 'tool:' row is open, with the same 518 registers. Its figures are in runs/signoff.csv (commit 0ba688d).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - R6 (recorded on f575ddd)
-     - R7 (recorded on 45947a2)
+     - R7, one round (45947a2)
+     - R7, two rounds (bf1df11)
    * - setup SS / TT / FF
      - +21.9 / +163.1 / +225.7 ps
      - +9.3 / +129.8 / +196.9 ps
+     - +8.8 / +130.4 / +196.1 ps
    * - hold SS / TT / FF
      - +28.6 / +16.4 / +4.9 ps
      - +11.3 / +3.4 / +0.035 ps
+     - +20.9 / +12.7 / +5.5 ps
    * - port skew at SS (limit 58.8 ps)
      - 45.9 ps
      - 17.1 ps
+     - 16.7 ps
    * - clock slew at TT (limit 60 ps)
      - 57.9 ps
      - 32.9 ps
+     - 32.9 ps
    * - IR drop VDD / VSS
+     - 1.80 / 1.69%
      - 1.80 / 1.69%
      - 1.80 / 1.69%
    * - cell area
      - 6,305.3 um2
      - 6,311.6 um2
+     - 6,311.7 um2
 
-The worst setup path is ``rdout_ready`` into the enable of a read-out port clock gate, at every corner. The worst hold path at every corner is the scan hop from ``u_fill_buffer.buffer_data[19]`` to ``u_rdout_buffer.rdout_data[40]/SI``, whose driver the ECO round buffered for slew. The round repaired hold with a 5 ps margin on its global-route estimate, and the extracted wires left +0.035 ps at FF, so R7 meets hold with no margin on that hop.
+The worst setup path is ``rdout_ready`` into the enable of a read-out port clock gate, at every corner. The worst hold path at SS and TT is now a scan hop from ``u_writeback.gen_merge[1].data_low[0]`` into the read-out buffer, and at FF the write data from ``u_writeback.gen_merge[7].data_high[11]`` into bank 7, the pair with the shortest macro lead.
 
-Project checks on R7's final database:
+Project checks on the final database after the second round:
 
-- ``make power`` (1,145 s at 4 threads): full load 17.774 mW in standard cells, idle 10.2% (limit 15%), partial load 58.6% (limit 60%), upper half 56.6%, alternate 60.3%.
-- ``make metrics``: skew 43.6 ps at SS (limit 30 ps), insertion delay 273.1 ps (project limit 275 ps), port-register arrival 272.0 ps, macro lead 42.2, 56.4, 47.3 and 32.3 ps at FF (50 +- 6 ps: pair 2 meets it; pair 1 is 0.4 ps over, pairs 0 and 3 under), SLVT 0.6% (245 cells), 43,735 cells, utilization 55.3% at the floorplan and 62.4% now.
+- ``make power`` (1,211 s at 4 threads): full load 17.774 mW in standard cells, idle 10.2% (limit 15%), partial load 58.6% (limit 60%), upper half 56.6%, alternate 60.3%.
+- ``make metrics``: skew 43.7 ps at SS (limit 30 ps), insertion delay 273.4 ps (project limit 275 ps), port-register arrival 272.2 ps, macro lead 42.0, 56.9, 48.2 and 32.8 ps at FF (50 +- 6 ps: pair 2 meets it; pair 1 is 0.9 ps over, pairs 0 and 3 under), SLVT 0.6% (245 cells), 43,736 cells, utilization 55.3% at the floorplan and 62.4% now.
 - ``tests/scan/run_scan_sim.py`` on the final database: 8 chains, 5,176 flops, 802 shifts, no mismatch.
 
-Against R6, R7 trades setup and hold margin for a tree that is better balanced where sign-off judges it: port skew fell from 45.9 to 17.1 ps and clock slew from 57.9 to 32.9 ps, and the plan's skew from 73.1 to 43.6 ps. Partial-load power is 0.2 points higher and 1.4 points under its limit.
+Against R6, R7 trades setup margin for a tree that is better balanced where sign-off judges it: port skew fell from 45.9 to 16.7 ps and clock slew from 57.9 to 32.9 ps, and the plan's skew from 73.1 to 43.7 ps. Hold at FF has about the same margin (+5.5 against +4.9 ps), and partial-load power is 0.2 points higher and 1.4 points under its limit.
 
 .. image:: R7_final.png
    :width: 600
 
-R7's final database after its ECO round.
+R7's final database after its ECO rounds.

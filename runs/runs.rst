@@ -175,14 +175,14 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
    * - R7
      - 2606448
      - 1
-     - GDS, one ECO round, recorded sign-off (45947a2)
-     - +49.8 after the tree, −6.0 global route, +7.5 routed, +9.3 after the ECO round
+     - GDS, two ECO rounds, recorded sign-off (bf1df11)
+     - +49.8 after the tree, −6.0 global route, +7.5 routed, +8.8 after the ECO rounds
      - 0, 0
-     - +11.3 SS, +0.035 FF after the ECO round
+     - +20.9 SS, +5.5 FF after the ECO rounds
      - 0
      - 0 router markers, sign-off passes
      - 13,843
-     - 43,735
+     - 43,736
    * - R8
      - R7's flow with two tree changes (runs/R8-tree-trial.rst)
      - 1
