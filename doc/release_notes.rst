@@ -1,7 +1,7 @@
 Leman-FPU release notes
 =======================
 
-No release has been made. Release 1.0 needs SIGNOFF PASS from ``signoff run signoff/leman_fpu.toml --release`` on the database of a clean ``make signoff`` with nothing open, and that has not happened yet. This note lists what a release will deliver and what stands between the design and it.
+No release has been made. Release 1.0 needs SIGNOFF PASS from ``signoff run signoff/leman_fpu.toml --release`` on the database of a clean ``make signoff`` with nothing open, and that has not happened yet. The release run on R7's final database (commit e6bba6d) ended in SIGNOFF FAIL with 29 groups passing and only the ``rtl`` check failing, on the fault of that check described below. This note lists what a release will deliver and what stands between the design and it.
 
 Deliverables
 ------------

@@ -116,6 +116,8 @@ Views were written again (commit bf1df11), and the model check passes at SS, TT 
 
 The worst setup path is ``rdout_ready`` into the enable of a read-out port clock gate, at every corner. The worst hold path at SS and TT is now a scan hop from ``u_writeback.gen_merge[1].data_low[0]`` into the read-out buffer, and at FF the write data from ``u_writeback.gen_merge[7].data_high[11]`` into bank 7, the pair with the shortest macro lead.
 
+``signoff run signoff/leman_fpu.toml --release -j 8`` on the same database and commit (e6bba6d, whose design, views and configuration are those of bf1df11) took 21.5 minutes and ended in ``SIGNOFF FAIL leman_fpu (not signed off): 29 passed; failed: rtl``. Under ``--release`` a pending row does not count, so the ``rtl`` tool row fails, with the same 518 registers, and every other group passes.
+
 Project checks on the final database after the second round:
 
 - ``make power`` (1,211 s at 4 threads): full load 17.774 mW in standard cells, idle 10.2% (limit 15%), partial load 58.6% (limit 60%), upper half 56.6%, alternate 60.3%.
