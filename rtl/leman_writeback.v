@@ -126,7 +126,6 @@ module leman_writeback #(
     // RESULT STAGE
     reg        result_valid;
     reg  [7:0] write_low;
-    reg  [7:0] write_high;
     reg  [1:0] write_half;
     reg  [6:0] write_row;
     reg        result_last;
@@ -142,13 +141,15 @@ module leman_writeback #(
         if (reset) begin
             result_valid <= 1'b0;
             write_low    <= 8'd0;
-            write_high   <= 8'd0;
         end else begin
             result_valid <= ahead_valid;
             write_low    <= next_low;
-            write_high   <= next_high;
         end
     end
+
+    // The high half of a result goes to the bank after the low half's, so its one-hot bank select is
+    // the low select rotated by one bank. It is wiring, not a register of its own.
+    wire [7:0] write_high = {write_low[6:0], write_low[7]};
 
     leman_clock_gate u_result_gate (
         .clk         (clk),
