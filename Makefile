@@ -7,12 +7,13 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+PYTHON_CANON ?= python3
 
 BUILD_DIR := $(BUILD_ROOT)/$(LANES)
 LIB_DIR := build/flow/lib
 LOG_DIR := $(BUILD_DIR)/logs
 
-export LANES NUM_THREADS BUILD_DIR LIB_DIR RTL_FILES FLOW_HOME
+export LANES NUM_THREADS BUILD_DIR LIB_DIR RTL_FILES FLOW_HOME OPENROAD YOSYS
 export FLOW_DIR := flow
 export DESIGN_DIR := flow/leman_fpu
 export CONSTRAINTS_DIR := constraints
@@ -21,6 +22,8 @@ export YOSYS_MAX_THREADS := $(NUM_THREADS)
 FLOW_LIB := flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/reports.tcl
 SDC := $(sort $(wildcard constraints/*.sdc))
 STAMP := flow/stamp.sh
+# A stage's recipe ends by recording the stamp that it ran against (flow/check_built.sh).
+BUILT = cp $(BUILD_DIR)/$(1).hash $(BUILD_DIR)/$(1).built
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 PICTURE = $(KLAYOUT) -zz -r flow/picture.py -rd layout_file=$(BUILD_DIR)/$(1).def -rd image_file=$(BUILD_DIR)/$(1).png \
     > $(LOG_DIR)/$(1)_picture.log 2>&1 || { tail -20 $(LOG_DIR)/$(1)_picture.log; exit 1; }
@@ -47,11 +50,13 @@ $(LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib.gz
 
 # SYNTHESIS
 $(BUILD_DIR)/1_synth.hash: FORCE
-	@$(STAMP) $@ "SYNTHESIS" $(RTL_FILES) flow/stages/1_synth.tcl flow/lib/platform.tcl
+	@$(STAMP) $@ "SYNTHESIS" $(RTL_FILES) flow/stages/1_synth.tcl flow/canon_netlist.py flow/lib/platform.tcl
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash | $(LIBS)
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(YOSYS) -c flow/stages/1_synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	$(PYTHON_CANON) flow/canon_netlist.py $(BUILD_DIR)/1_synth_raw.v $@ >> $(LOG_DIR)/1_synth.log
+	$(call BUILT,1_synth)
 
 # FLOORPLAN
 $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
@@ -61,6 +66,7 @@ $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 	$(RUN_OPENROAD) flow/stages/2_floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/2_floorplan.log; exit 1; }
 	$(call PICTURE,2_floorplan)
+	$(call BUILT,2_floorplan)
 
 # SCAN FLOPS
 $(BUILD_DIR)/3_scan.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
@@ -68,6 +74,7 @@ $(BUILD_DIR)/3_scan.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.hash
 	$(RUN_OPENROAD) flow/stages/3_scan.tcl > $(LOG_DIR)/3_scan.log 2>&1 || { tail -20 $(LOG_DIR)/3_scan.log; exit 1; }
+	$(call BUILT,3_scan)
 
 # PLACEMENT
 $(BUILD_DIR)/4_place.hash: $(BUILD_DIR)/3_scan.odb FORCE
@@ -77,6 +84,7 @@ $(BUILD_DIR)/4_place.hash: $(BUILD_DIR)/3_scan.odb FORCE
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.hash
 	$(RUN_OPENROAD) flow/stages/4_place.tcl > $(LOG_DIR)/4_place.log 2>&1 || { tail -20 $(LOG_DIR)/4_place.log; exit 1; }
 	$(call PICTURE,4_place)
+	$(call BUILT,4_place)
 
 # GLOBAL ROUTE
 $(BUILD_DIR)/5_groute.hash: $(BUILD_DIR)/4_place.odb FORCE
@@ -85,6 +93,7 @@ $(BUILD_DIR)/5_groute.hash: $(BUILD_DIR)/4_place.odb FORCE
 
 $(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/5_groute.hash
 	$(RUN_OPENROAD) flow/stages/5_groute.tcl > $(LOG_DIR)/5_groute.log 2>&1 || { tail -20 $(LOG_DIR)/5_groute.log; exit 1; }
+	$(call BUILT,5_groute)
 
 # CHECKS
 check: $(BUILD_DIR)/4_place.odb

@@ -82,4 +82,6 @@ setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 tee -o $report_dir/synth_stat.txt stat {*}$liberty_args
-write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+# The flow's netlist is this one with its private nets numbered in a fixed order
+# (flow/canon_netlist.py), since the numbers that ABC gives differ from run to run.
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth_raw.v
