@@ -953,3 +953,137 @@ proc report_hold_buffers {file} {
     }
     close $out
 }
+
+# HOLD CELLS AT THEIR LOADS
+# repair_timing -hold puts each hold cell midway between the driver and the first load of the
+# path, and judges it on the estimated wire. Where the net is long, the delay cell then drives half
+# of it: one HB4xp67 placed so by the repair on global routes drove 20.2 fF at 474 ps of slew
+# into a D pin, 115 ps worse in setup than the repair had read. A hold cell whose farthest load
+# lies more than max_um away moves to the centroid of its loads, so that the stronger driver of the
+# path keeps the long wire, as before the repair, and the delay cell drives only the short wire
+# at its loads. Legalization follows, then the hold and setup repair again on the moved wires.
+proc hold_cell_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# Load pins and ports of an instance's output net, as {x y} in DBU.
+proc output_load_points {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [$load getAvgXY] ok x y
+            if {!$ok} {
+                set box [[$load getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend points [list $x $y]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return $points
+}
+
+# Farthest load of an instance in um (Manhattan, from the cell's centre).
+proc output_reach {inst} {
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach point [output_load_points $inst] {
+        lassign $point x y
+        set reach [expr {max($reach, abs($x - $cx) + abs($y - $cy))}]
+    }
+    return [microns $reach]
+}
+
+# Moves the hold cells that are not in 'before' and reach farther than max_um; returns their names.
+# A chain of hold cells is settled from its last cell back, so each cell moves to where its loads
+# now are.
+proc place_hold_cells_at_loads {before max_um} {
+    set block [ord::get_db_block]
+    set known [dict create]
+    foreach name $before {
+        dict set known $name 1
+    }
+    set moved {}
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set changed 0
+        foreach name [hold_cell_names] {
+            if {[dict exists $known $name]} continue
+            set inst [$block findInst $name]
+            if {[output_reach $inst] <= $max_um} continue
+            set points [output_load_points $inst]
+            if {![llength $points]} continue
+            set sx 0
+            set sy 0
+            foreach point $points {
+                lassign $point x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set master [$inst getMaster]
+            set x [expr {round($sx / double([llength $points]) - [$master getWidth] / 2.0)}]
+            set y [expr {round($sy / double([llength $points]) - [$master getHeight] / 2.0)}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            if {[lsearch -exact $moved $name] < 0} {
+                lappend moved $name
+            }
+            set changed 1
+        }
+        if {!$changed} break
+    }
+    puts "Hold cells: [llength $moved] moved to their loads (reach over $max_um um)"
+    return $moved
+}
+
+# One line per hold cell not in 'before': master, farthest load in um, output slew and worst setup
+# slack at its output at the first (slow) corner. The header counts the cells that reach farther
+# than max_um, which after place_hold_cells_at_loads and legalization should be none or a few
+# that legalization pushed away.
+proc report_hold_cells {file before max_um} {
+    global corners
+    set block [ord::get_db_block]
+    set known [dict create]
+    foreach name $before {
+        dict set known $name 1
+    }
+    set scene [lindex $corners 0]
+    set rows {}
+    set far 0
+    foreach name [hold_cell_names] {
+        if {[dict exists $known $name]} continue
+        set inst [$block findInst $name]
+        set reach [output_reach $inst]
+        set pin [get_pins $name/Y]
+        set slew [get_property $pin slew_max]
+        set slack [get_property $pin slack_max]
+        if {$reach > $max_um} {
+            incr far
+        }
+        lappend rows [list $reach [format "%-28s %-20s reach %6.1f um  slew %7.1f ps  setup slack %8.1f ps" \
+            $name [[$inst getMaster] getName] $reach $slew $slack]]
+    }
+    set out [open $file w]
+    puts $out [format "%6d  hold cells of this repair" [llength $rows]]
+    puts $out [format "%6d  reach farther than %s um" $far $max_um]
+    foreach row [lsort -real -decreasing -index 0 $rows] {
+        puts $out [lindex $row 1]
+    }
+    close $out
+    puts "Hold cells: [llength $rows] of this repair, $far reach farther than $max_um um"
+}

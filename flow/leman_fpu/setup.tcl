@@ -89,6 +89,8 @@ set repair_max_wire 60                  ;# um between repeaters
 # The kit's delay cells serve hold repair only. They carry the platform's fractional-drive bar
 # for synthesis and setup repair.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_cell_reach 10                  ;# um from a hold cell to its farthest load before it moves there
+set hold_cell_rounds 3                  ;# hold repairs and moves a pass
 
 # ROUTING
 # Setup read 57 ps worse after detailed routing than on global routes in run R2, and hold at FF

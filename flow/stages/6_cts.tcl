@@ -53,8 +53,19 @@ if {[llength $scan_loops]} {
 puts "Scan: [llength $scan_loops] SI pins still loop to their own flop"
 repair_design -max_wire_length $repair_max_wire
 repair_timing -setup -setup_margin $repair_setup_margin -verbose
+# Hold cells that the repair put midway along a long net move to their loads (clock.tcl), and the
+# hold repair runs again on the moved wires, until none moves.
+set hold_before [hold_cell_names]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $repair_hold_margin -verbose
+for {set round 1} {$round <= $hold_cell_rounds} {incr round} {
+    set round_before [hold_cell_names]
+    repair_timing -hold -hold_margin $repair_hold_margin -verbose
+    if {$round == 1} {
+        report_hold_cells $report_dir/6_cts_hold_cells_repair.txt $hold_before $hold_cell_reach
+    }
+    if {![llength [place_hold_cells_at_loads $round_before $hold_cell_reach]]} break
+    estimate_parasitics -placement
+}
 set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
@@ -73,4 +84,5 @@ report_cells $report_dir/6_cts_cells.txt
 report_corners $report_dir/6_cts_corners.txt
 report_clock_tree $report_dir/6_cts_clock.txt
 report_hold_buffers $report_dir/6_cts_hold_buffers.txt
+report_hold_cells $report_dir/6_cts_hold_cells.txt $hold_before $hold_cell_reach
 report_stage_timing $report_dir/6_cts

@@ -35,33 +35,55 @@ read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
 report_corners $report_dir/7_groute_corners.txt
 
 # REPAIR ON GLOBAL ROUTES
-# As at the tree, scan_en and scan_mode are free so that shift paths are repaired for hold too.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# As at the tree, scan_en and scan_mode are free during repair so that shift paths are repaired for
+# hold too.
 set scan_loops [scan_loop_pins]
 if {[llength $scan_loops]} {
     set_false_path -hold -to $scan_loops
 }
-repair_timing -setup -setup_margin $route_setup_margin -verbose
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin -verbose
-set_dont_use $hold_delay_cells
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# The tree stays where it is while the new cells are legalized, so that its routes and skew hold.
+set hold_before [hold_cell_names]
 set clock_cells [lindex [clock_tree_cells] 0]
-foreach inst $clock_cells {
-    $inst setPlacementStatus LOCKED
+
+# One pass repairs setup, then hold, moves the hold cells that the repair put midway along a long
+# net to their loads (clock.tcl) and repairs hold again on the moved wires, until none moves. The
+# new cells are then legalized and their nets routed again. A second pass repeats the repair on
+# those routes, since the first judged the new nets on estimates: on the build of commit b91347e
+# the repair read +35.7 ps of setup at SS and the routes after it -44.9 ps.
+# The tree stays where it is while the new cells are legalized, so that its routes and skew hold.
+proc route_repair_pass {pass} {
+    global route_setup_margin route_hold_margin hold_delay_cells hold_cell_rounds hold_cell_reach
+    global report_dir hold_before clock_cells
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_timing -setup -setup_margin $route_setup_margin -verbose
+    unset_dont_use $hold_delay_cells
+    for {set round 1} {$round <= $hold_cell_rounds} {incr round} {
+        set round_before [hold_cell_names]
+        repair_timing -hold -hold_margin $route_hold_margin -verbose
+        if {$pass == 1 && $round == 1} {
+            report_hold_cells $report_dir/7_groute_hold_cells_repair.txt $hold_before $hold_cell_reach
+        }
+        if {![llength [place_hold_cells_at_loads $round_before $hold_cell_reach]]} break
+        estimate_parasitics -global_routing
+    }
+    set_dont_use $hold_delay_cells
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    foreach inst $clock_cells {
+        $inst setPlacementStatus LOCKED
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair${pass}_congestion.rpt
+    foreach inst $clock_cells {
+        $inst setPlacementStatus PLACED
+    }
+    estimate_parasitics -global_routing
+    report_corners $report_dir/7_groute_repair${pass}_corners.txt
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair_congestion.rpt
-foreach inst $clock_cells {
-    $inst setPlacementStatus PLACED
-}
+route_repair_pass 1
+route_repair_pass 2
 global_connect
 write_guides $build_dir/7_route.guide
-estimate_parasitics -global_routing
-report_corners $report_dir/7_groute_repair_corners.txt
+report_hold_cells $report_dir/7_groute_hold_cells.txt $hold_before $hold_cell_reach
 
 # DETAILED ROUTE
 # Signals stay on M2 to M7 as set_routing_layers says, because M8 and M9 carry the supply mesh.
