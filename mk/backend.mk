@@ -22,6 +22,7 @@ $(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.hash | $(LIBS)
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(RUN_OPENROAD) flow/stages/6_cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
+	$(call BUILT,6_cts)
 
 # ROUTING
 $(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/6_cts.odb FORCE
@@ -31,6 +32,7 @@ $(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/6_cts.odb FORCE
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(LIBS)
 	$(RUN_OPENROAD) flow/stages/7_route.tcl > $(LOG_DIR)/7_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_route.log; exit 1; }
 	$(call PICTURE,7_route)
+	$(call BUILT,7_route)
 
 # FINISH
 $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/7_route.odb FORCE
@@ -39,6 +41,7 @@ $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/7_route.odb FORCE
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash | $(LIBS)
 	$(RUN_OPENROAD) flow/stages/8_finish.tcl > $(LOG_DIR)/8_finish.log 2>&1 || { tail -20 $(LOG_DIR)/8_finish.log; exit 1; }
+	$(call BUILT,6_final)
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
 
@@ -66,9 +69,29 @@ eco: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt | $(LIBS)
 # SIGNOFF
 # The configuration reads the one-lane build after its ECO rounds. A round on a clean database
 # changes nothing, so the later rounds cost only the timing check when the first one has closed.
+# Every stage of the database must have been built by this checkout's make (check_built.sh), and
+# the views that sign-off compares with the committed ones are written from the same database.
+# build_record.txt names the commit, the settings and each stage's stamp.
 ECO_ROUNDS ?= 3
+SIGNED_STAGES := 1_synth 2_floorplan 3_scan 4_place 6_cts 7_route 6_final
+RECORD_FILE := $(BUILD_ROOT)/1/build_record.txt
 
 signoff:
 	$(MAKE) --no-print-directory LANES=1 finish
 	for round in $$(seq $(ECO_ROUNDS)); do $(MAKE) --no-print-directory LANES=1 eco || exit 1; done
+	flow/check_built.sh $(BUILD_ROOT)/1 $(SIGNED_STAGES)
+	$(MAKE) --no-print-directory LANES=1 views
+	$(MAKE) --no-print-directory build-record
 	$(SIGNOFF) run signoff/leman_fpu.toml
+
+.PHONY: build-record
+build-record:
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  echo "changed files $$(git status --porcelain --untracked-files=no | wc -l)"; \
+	  echo "LANES=1 NUM_THREADS=$(NUM_THREADS) ECO_ROUNDS=$(ECO_ROUNDS)"; \
+	  grep -h '^openroad \|^yosys ' $(BUILD_ROOT)/1/6_final.built; \
+	  for stage in $(SIGNED_STAGES); do echo "$$stage $$(sha256sum < $(BUILD_ROOT)/1/$$stage.built | cut -c1-16)"; done; \
+	  echo "6_final.odb $$(sha256sum < $(BUILD_ROOT)/1/6_final.odb | cut -c1-16)"; \
+	  echo "6_final.gds $$(sha256sum < $(BUILD_ROOT)/1/6_final.gds | cut -c1-16)"; \
+	} > $(RECORD_FILE)
+	cat $(RECORD_FILE)
