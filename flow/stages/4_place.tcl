@@ -30,7 +30,9 @@ if {$place_repair_timing} {
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: it orders its candidates by pointer, and two placements of one netlist at
+# one thread count mirrored 12,487 and 12,488 cells, so no later stage repeated. It gained 1.2%
+# of HPWL.
 check_placement -verbose
 
 # Repair buffers arrive without supply connections.

@@ -69,7 +69,7 @@ for {set round 1} {$round <= $hold_cell_rounds} {incr round} {
 set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring, which does not repeat (4_place.tcl).
 foreach inst $clock_cells {
     $inst setPlacementStatus PLACED
 }
