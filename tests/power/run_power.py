@@ -23,7 +23,7 @@ RUNS = {
     "partial_alt": "stream",
 }
 IDLE_LIMIT = 15.0           # percent of full load
-PARTIAL_LIMIT = 60.0        # percent of full load
+PARTIAL_LIMIT = 60.0        # percent of full load, with half the channels masked: random, upper-half and alternate masks
 MACRO_MW = 4.0              # per register-file macro, from the specification
 ANNOTATED_SHARE = 95.0      # percent of the design's pins
 
@@ -280,7 +280,8 @@ def measure(args, build_dir, threads, say):
     say(f"macros        {macros} x {MACRO_MW:.0f} mW = {macros * MACRO_MW:.0f} mW, outside the ratios")
     verdict = True
     for name, label, limit in (("idle", "idle/full", IDLE_LIMIT), ("partial", "partial/full", PARTIAL_LIMIT),
-                               ("partial_upper", "upper/full", None), ("partial_alt", "alternate/full", None)):
+                               ("partial_upper", "upper/full", PARTIAL_LIMIT),
+                               ("partial_alt", "alternate/full", PARTIAL_LIMIT)):
         ratio = 100.0 * cells[name]["total"] / cells["workload"]["total"]
         if limit is None:
             say(f"{label:<13} {ratio:.1f}% (recorded, no limit)")
