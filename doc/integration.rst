@@ -3,9 +3,9 @@ Leman-FPU integration note
 
 ``leman_fpu`` is a flat ASAP7 hard macro with one supply pair (VDD, VSS), two asynchronous clocks (``clk_core`` at 850 MHz, ``clk_apb`` at 100 MHz) and eight ``fakeregfile_128x64`` register-file macros inside. This note gives what the chip needs to place, connect, time and test it. The ports and their behaviour are specified in the Leman-FPU interface specification, and the reasons for the sizes below are in the Leman-FPU design plan.
 
-The block is not signed off. Figures come from run R7 (R5's placed database with the RTL of e180c85, the tree and routing of the flow at 2606448 and the ECO rounds of the flows at fd16479 and a05055c, with its recorded sign-off on commit bf1df11) unless a row names another run, and they will change with the signed-off run. Requirements are marked as such and do not change.
+The block is signed off only where the README's release section says so. Figures come from run R9 (``make signoff`` from an empty build folder on commit 3da73ac, with its recorded sign-off on commit 839d0bc) unless a row names another run. Requirements are marked as such and do not change.
 
-.. image:: ../runs/R7_final.png
+.. image:: ../runs/R9_final.png
    :width: 480
 
 Outline
@@ -16,7 +16,7 @@ Outline
    :widths: 40 60
 
    * - item
-     - R7
+     - R9
    * - die
      - 146.988 x 97.740 um (14,366.6 um2), aspect 1.504
    * - core
@@ -24,11 +24,11 @@ Outline
    * - macro row
      - four pairs of 8.36 x 33.6 um macros, x 16.04 to 130.92 um, y 9.19 to 42.79 um
    * - standard cells
-     - 43,736 without taps and fill, 62.4% utilization
+     - 43,602 without taps and fill, 62.1% utilization
    * - views written
      - ``make views``: GDS, LEF abstract, netlists with and without physical cells, SPEF, flat SDC per mode, Liberty model at SS, TT and FF
 
-The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R7 the model check passes at SS, TT and FF within its 5 ps tolerance, with the largest difference 1.32 ps (output setup at SS) and the clock latencies equal to the block's. The models' clock arcs assume the clock pin driven like the SDC's driver (a ``BUFx4``), and a top with another driver adds its own delay into the pin's 12.4 fF.
+The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R9 the model check passes at SS, TT and FF within its 5 ps tolerance, with the largest compared difference 1.24 ps (output setup at SS) and the clock latencies equal to the block's. The models' clock arcs assume the clock pin driven like the SDC's driver (a ``BUFx4``), and a top with another driver adds its own delay into the pin's 12.4 fF.
 
 Pins
 ----
@@ -91,7 +91,7 @@ The supply pins are the M9 straps of the block's mesh, 1.6 um wide on a 21.6 um 
      - 3.68, 25.28, 46.88, 68.48, 90.08, 111.68, 133.28
      - y 1.07 to 96.67
 
-The chip's grid must reach every strap of both nets. The drop limit is 3% per rail (21 mV at 0.7 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 17.8 mW at full load on R7 at TT. Sign-off's analysis of R7 fed every M9 strap over its whole length and gave 1.80% (12.6 mV at bank 5) on VDD and 1.69% on VSS. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
+The chip's grid must reach every strap of both nets. The drop limit is 3% per rail (21 mV at 0.7 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 17.5 mW at full load on R9 at TT. Sign-off's analysis of R9 fed every M9 strap over its whole length and gave 1.80% (12.6 mV at bank 5) on VDD and 1.69% on VSS. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
 
 Layers
 ------
@@ -151,19 +151,19 @@ Both clocks are timed with the default 50% waveform, and every flop takes the ri
    * - period, shift mode (requirement)
      - 10 ns
      - 10 ns
-   * - mean arrival at the port registers, SS (R7)
-     - 273.4 ps
-     - 128.0 ps
-   * - mean arrival at the port registers, TT (R7)
-     - 203.0 ps
-     - 93.5 ps
-   * - mean arrival at the port registers, FF (R7)
-     - 164.5 ps
-     - 74.8 ps
+   * - mean arrival at the port registers, SS (R9)
+     - 263.2 ps
+     - 129.8 ps
+   * - mean arrival at the port registers, TT (R9)
+     - 195.0 ps
+     - 94.9 ps
+   * - mean arrival at the port registers, FF (R9)
+     - 157.9 ps
+     - 76.0 ps
 
 The mean arrival is sign-off's, and it is the point from which the port budgets below count. The plan aims at about 250 ps at SS. The chip should clock the block's neighbours late by this insertion delay, so that each side keeps the budget given to it. The project's metric script reads the same figure as sign-off since it reads the stage's SPEF.
 
-Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R7 the metric script gives 42.0, 56.9, 48.2 and 32.8 ps for the four pairs at FF, so the macro clock lead is met for pair 2 and open for the other three (pair 1 by 0.9 ps). The tree aimed every pair at 40 ps on its estimate, and routing moved the leads by +3.5, +9.0, +5.1 and −6.3 ps; pair 3's only early tap is the root buffer, 85 um from its clock pins. Hold at the macro inputs passes at FF, with +5.5 ps at bank 7 (pair 3), the block's worst hold path at FF.
+Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R9 the metric script gives 36.2, 39.5, 44.2 and 38.0 ps for the four pairs at FF, so the macro clock lead is met for pair 2 and open for the other three. The tree aims every pair at 40 ps on its estimate; pair 3's only early tap is the root buffer, 85 um from its clock pins. Hold at the macro inputs passes at FF, with +7.4 ps at bank 3's write mask, the block's worst hold path at FF.
 
 Resets
 ------
@@ -233,7 +233,7 @@ Budgets count from the mean clock arrival at the block's registers, not from the
 
 In shift mode the scan ports have 4.0 ns of the 10 ns period, and the functional ports, which the tester holds still, have 5.0 ns.
 
-``rdout_ready`` is the tightest input. It reaches the read-out output register in the same cycle through the enable of that register's clock gate, which is the worst setup path at SS, TT and FF on R7, so its 640 ps budget has little margin to give. ``fill_valid`` and ``disp_valid`` also act within the cycle, on the clock gates of their input registers.
+``rdout_ready`` is the tightest input. It reaches the read-out output register in the same cycle through the enable of that register's clock gate, which is the worst setup path at TT and FF on R9 (at SS the worst, +24.9 ps, lies inside the lane), so its 640 ps budget has little margin to give. ``fill_valid`` and ``disp_valid`` also act within the cycle, on the clock gates of their input registers.
 
 Scan
 ----
@@ -246,11 +246,11 @@ Every flop is a mux-scan flop, stitched by location into eight chains of at most
 
    * - chain
      - clock
-     - flops (R7)
+     - flops (R9)
      - region
    * - 0 to 6
      - ``clk_core``
-     - 716 to 738
+     - 717 to 736
      - bands of the core from north (chain 0) to south (chain 6)
    * - 7
      - ``clk_apb``
@@ -274,7 +274,7 @@ Every flop is a mux-scan flop, stitched by location into eight chains of at most
      - 1
      - flops take SI, every clock gate passes its clock, reset pins act directly, both clocks at 10 ns (100 MHz)
 
-Both shift clocks run at 100 MHz, and chain 7 shifts on ``clk_apb``. Each ``scan_out`` is driven by a ``BUFx2`` beside the last flop of its chain and a port buffer at the pin, and ``scan_en`` is buffered at the clock-tree stage. The chains are stitched again after the clock tree so that the flops of one clock net follow each other. The shift simulation passes on R7's final database (8 chains, 5,176 flops, 802 shifts). Capture (``scan_mode`` at 1, ``scan_en`` at 0) has no constraint set of its own, so capture at speed is not timed yet.
+Both shift clocks run at 100 MHz, and chain 7 shifts on ``clk_apb``. Each ``scan_out`` is driven by a ``BUFx2`` beside the last flop of its chain and a port buffer at the pin, and ``scan_en`` is buffered at the clock-tree stage. The chains are stitched again after the clock tree so that the flops of one clock net follow each other. The shift simulation passes on R9's final database (8 chains, 5,176 flops, 800 shifts). Capture (``scan_mode`` at 1, ``scan_en`` at 0) has no constraint set of its own, so capture at speed is not timed yet.
 
 Register-file macro views
 -------------------------
@@ -291,4 +291,4 @@ The chip's register file will come with its own views, and these paths must be t
 Open items
 ----------
 
-The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R7 they are the ``rtl`` check's misreading of merged registers, and the plan's clock skew (43.7 ps against 30 ps) and macro-lead targets (three of four pairs outside 50 ± 6 ps). Hold at FF passes with +5.5 ps, and setup at SS with +8.8 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
+The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R9 they are the plan's clock skew (39.6 ps against 30 ps) and macro-lead targets (three of four pairs under 50 ± 6 ps), and partial-load power for the alternate channel mask (60.5% of full load against 60%). Hold at FF passes with +7.4 ps, and setup at SS with +24.9 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.

@@ -238,30 +238,30 @@ Cells per unit. The statement estimates the lane at about 34,000 cells, the coll
 
    * - unit
      - statement
-     - synthesized (R7)
-     - final (R7, after the ECO round)
+     - synthesized (R9)
+     - final (R9, after the ECO rounds)
    * - FMA lane
      - 34,000
-     - 21,568
-     - 20,097
+     - 21,546
+     - 20,104
    * - collectors, crossbar and bank arbiter
      - 8,000
      - 7,365
-     - 6,683
+     - 6,679
    * - writeback, control and APB
      - 6,000
-     - 11,788
-     - 11,039
+     - 11,786
+     - 11,048
    * - tree, repair, hold and port buffers, ties
      - none
      - 7
-     - 5,917
+     - 5,771
    * - all
      - about 50,000
-     - 40,728
-     - 43,736
+     - 40,704
+     - 43,602
 
-The lane came out at 59% of its estimate and writeback and control at almost twice theirs, which hold the eight merge registers with their multiplexers, the 128 write-pending bits and the fill and read-out buffers. The synthesized counts are from R7's netlist (the RTL of e180c85), grouped by top-level instance as ``make metrics`` groups them, and the final ones from ``make metrics`` on R7's final database. Of the 1,471 lane cells between the two columns, 1,013 are synthesis ``BUFx2`` cells, none of which the final netlist holds under a lane name; the flow's own buffers carry no unit name and are counted in the fourth row. The locked limits plan 100,000 cells as a ceiling on purpose, since synthesis settings alone move the count by half.
+The lane came out at 59% of its estimate and writeback and control at almost twice theirs, which hold the eight merge registers with their multiplexers, the 128 write-pending bits and the fill and read-out buffers. The synthesized counts are from R9's netlist (the RTL of cf04fc0, in which the writeback's write_high is wiring; R7's netlist had 40,728 cells), grouped by top-level instance as ``make metrics`` groups them, and the final ones from ``make metrics`` on R9's final database. Of the 1,442 lane cells between the two columns, 1,202 are synthesis ``BUFx2`` cells, none of which the final netlist holds under a lane name; the flow's own buffers carry no unit name and are counted in the fourth row. The locked limits plan 100,000 cells as a ceiling on purpose, since synthesis settings alone move the count by half.
 
 Area. The estimate of 48,000 cells at about 0.14 um2 each is 6,700 um2 of cells. With the macros (8 x 281 um2) that is 9,000 um2, and at 56% the core is about 16,000 um2, or about 155 x 103 um. The first synthesis sets the real figure.
 

@@ -1,12 +1,15 @@
 Leman-FPU release notes
 =======================
 
-No release has been made. Release 1.0 needs SIGNOFF PASS from ``signoff run signoff/leman_fpu.toml --release`` on the database of a clean ``make signoff`` with nothing open, and that has not happened yet. The release run on R7's final database (commit e6bba6d) ended in SIGNOFF FAIL with 29 groups passing and only the ``rtl`` check failing, on the fault of that check described below. This note lists what a release will deliver and what stands between the design and it.
+Release 1.0
+-----------
+
+Release 1.0 is commit bc4a631. Its database is run R9: ``make signoff`` from an empty build folder at 8 threads on commit 3da73ac, whose stage inputs the release commit leaves unchanged (runs/R9-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 839d0bc, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit bc4a631, 30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. Commits after bc4a631 change only documents and run records.
 
 Deliverables
 ------------
 
-``make signoff`` builds the routed database from the RTL and runs the ECO round and the sign-off command. ``make views`` then writes, from the final database:
+``make signoff`` builds the routed database from the RTL, runs the ECO rounds, writes the views from the final database and runs the sign-off command. The views are:
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,7 @@ Deliverables
    * - timing models
      - ``leman_fpu_SS.lib``, ``leman_fpu_TT.lib``, ``leman_fpu_FF.lib``
 
-The Leman-FPU integration note says how to place, supply, clock and test the block, and the Leman-FPU interface specification says what its ports do.
+The LEF, SDC and Liberty views are committed under views/, written from R9's final database. The Leman-FPU integration note says how to place, supply, clock and test the block, and the Leman-FPU interface specification says what its ports do.
 
 Sign-off
 --------
@@ -36,8 +39,11 @@ Sign-off is the machine's ``signoff`` command with the limits of signoff/leman_f
 Known limits
 ------------
 
+- Partial-load power for the alternate channel mask. The statement allows at most 60% of full load for SIMD16 with half the channels masked. ``make power`` on R9 gives 58.8% for random half masks and 56.8% for the upper half (0xFF00), but 60.5% for the alternate mask (0xAAAA), which misses the limit. The crossbar and the bank arbiter work per channel pair, so a pair with one active channel reads its whole row, and at the alternate mask every pair has one. The sign-off command does not judge this ratio; the project's own check fails on it.
+- The plan's clock targets: skew over the ``clk_core`` flops is 39.6 ps at SS against 30 ps, and the macro clock lead is 36.2, 39.5, 44.2 and 38.0 ps at FF against 50 ± 6 ps (pair 2 meets it). Sign-off's own clock checks pass (port skew 17.1 ps at SS, clock slew 28.4 ps at TT), and hold at the macro inputs passes at FF.
+- Hold at FF has +7.4 ps of margin (write mask into bank 3), and setup at SS +24.9 ps.
 - The register-file macro has a typical-only timing view, so every path through it is an estimate at SS and FF, and its power is the specification's 4 mW plus what its Liberty states.
 - The timing models carry no derate and the longest clock-to-output only, so hold at the block's outputs reads better at the top than in the block.
-- The sign-off command's ``rtl`` check reports 518 writeback registers as different from the RTL, because it pairs registers by name while synthesis merges equal ones. The project lists this as a fault of the check (tests/tool/rtl_merge shows it on a 40-line design), with equivalence to the synthesized netlist and gate simulation standing in. While that row is pending, the verdict can be SIGNOFF OPEN at best, and ``--release`` cannot pass.
-- The README lists the open items of the latest run, each with its best figure and what limits it. On run R7, the latest with a recorded sign-off (commit bf1df11, SIGNOFF OPEN with only the ``rtl`` row above open), they are the plan's clock skew (43.7 ps against 30 ps) and macro-lead targets (42.0, 56.9, 48.2 and 32.8 ps against 50 ± 6 ps). Both clock figures move in routing, where a few tree nets are routed round the macro row or round congestion at up to three times the length that the tree stage timed.
-- R7 meets hold at FF with +5.5 ps (write data into bank 7) and setup at SS with +8.8 ps.
+- The sign-off ``rtl`` check passes, but 5 of its 17,055 compare points (``entry[7]`` of the dispatch queue's five entries) rest on 20,000 random cycles rather than a proof, and it compares with ``scan_en`` and ``scan_mode`` at 0 only.
+- Repeatability: synthesis, placement, tree and global routing with its repair have been shown to repeat byte for byte or report for report at 4 and 8 threads, and detailed routing for its first two iterations. A second clean ``make signoff`` of the release commit has not been run. The flow repeats only at the same ``NUM_THREADS`` (8), which its stamps record.
+- The GDS carries the register-file macros as empty cells, to be replaced by the chip's.

@@ -194,6 +194,28 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router markers
      - 13,843
      - not counted
+   * - R9t
+     - 6bf0d02 (runs/R9-release.rst)
+     - 1
+     - detailed routing, stopped
+     - +49.9 after the tree, +16.8 global route after both repair passes
+     - 0, 0
+     - +31.2 SS, +8.7 FF after the tree
+     - 0
+     - not run
+     - 13,843
+     - not counted
+   * - R9
+     - 3da73ac, ``make signoff`` from an empty build folder
+     - 1
+     - GDS, three ECO rounds, recorded sign-off (839d0bc), release run (bc4a631)
+     - +50.5 after the tree, +30.0 global route, +24.8 routed, +24.9 after the ECO rounds
+     - 0, 0
+     - +26.0 SS, +7.4 FF after the ECO rounds
+     - 0
+     - 0 router markers, sign-off passes
+     - 13,843
+     - 43,602
    * - P2
      - e9c5b71
      - 1
@@ -217,4 +239,4 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 13,843
      - 43,046
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
