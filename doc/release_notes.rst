@@ -4,7 +4,7 @@ Leman-FPU release notes
 Release 1.0
 -----------
 
-Release 1.0 is commit bc4a631. Its database is run R9: ``make signoff`` from an empty build folder at 8 threads on commit 3da73ac, whose stage inputs the release commit leaves unchanged (runs/R9-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 839d0bc, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit bc4a631, 30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. Commits after bc4a631 change only documents and run records.
+Release 1.0 is commit bc4a631. Its database is run R9: ``make signoff`` from an empty build folder at 8 threads on commit 3da73ac, whose stage inputs the release commit leaves unchanged (runs/R9-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 839d0bc, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit bc4a631, 30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. Commits after bc4a631 change only documents, run records and the project's own rows of signoff/pending.
 
 Deliverables
 ------------
