@@ -187,7 +187,11 @@ Repeat
   hold-cell reports as R9t's at 8 threads.
 - Detailed routing at 4 threads on R9's tree: the first two iterations gave R9's marker counts
   (14,719 and 2,732). The run was then stopped to free the memory that the finish stage needed,
-  so the routed database was not compared. A second clean ``make signoff`` was not run.
+  so the routed database was not compared.
+- ``.ci/run`` from a clean clone of 26a9674 (empty build folder, empty HOME, no environment but
+  ``PATH``) passed in 540 s. Its ``1_synth.v`` and ``4_place.odb`` equal R9's byte for byte, and
+  so do the stamps of its stages.
+- A second clean ``make signoff`` was not run.
 
 Sign-off
 --------
