@@ -23,7 +23,7 @@ compared with those of a clean build. What was compared instead:
 - The inputs of synthesis, floorplan, scan and placement are the same from b8f6443 to b91347e
   (``git diff``; only the CLOCK_TREE and ECO sections of flow/leman_fpu/setup.tcl changed), so a
   flow that repeats would have given R5's placement again.
-- Synthesis does not repeat. Five syntheses (three of b91347e at 4 and 8 threads, two with ABC on
+- Synthesis does not repeat. Five syntheses of b91347e (three at 4 and 8 threads, two with ABC on
   one thread) gave the same cells, cell names, cell order and connections, but other numbers for
   the nets that ABC creates: two of them differ in about 187,000 lines. OpenROAD creates its nets
   in the order of the netlist, so every later stage starts from a different database.
@@ -60,8 +60,8 @@ Hold cells on long wires
 ``repair_timing -hold`` puts each delay cell midway between the driver and the first load of
 its path, and judges it on the wire that it estimates. On the clean build of b91347e one
 ``HB4xp67`` so placed by the repair on global routes drove 20.2 fF at 474 ps of slew into
-``u_rdout_buffer.rdout_data[109]/D``, and the path read −107.2 ps once routed, where the repair
-had read +35.7 ps. That repair left its new cells and nets to one legalization and one
+``u_rdout_buffer.rdout_data[109]/D``, and that path set the routed database's worst setup slack
+of −107.2 ps, where the repair had ended at +35.7 ps of worst slack on its estimate. That repair left its new cells and nets to one legalization and one
 incremental reroute, after which nothing judged them again before detailed routing.
 
 The fix (flow/leman_fpu/clock.tcl, flow/stages/6_cts.tcl and 7_route.tcl, commit 19e33e0):
@@ -159,7 +159,7 @@ Build
 -----
 
 ``make signoff`` from an empty build folder on 3da73ac, at 8 threads. The first invocation ran
-synthesis to detailed routing in 80 minutes and was stopped by the kernel's out-of-memory killer
+from synthesis into the finish stage in 80 minutes and was stopped by the kernel's out-of-memory killer
 in the finish stage, which held 32.7 GB while the scratch repeat of detailed routing below held
 16 GB beside it. ``make signoff`` was started again and, by its stamps, redid only the finish
 stage and what follows (40 minutes): fill, extraction and GDS, three ECO rounds, the stage check,
@@ -179,8 +179,8 @@ followed.
 Repeat
 ------
 
-- Synthesis of this RTL, three times (scratch at 4 threads before the fix, R9t and R9): one
-  canonical netlist, byte for byte.
+- Synthesis of this RTL, three times (a scratch run at 4 threads, renumbered afterwards with
+  flow/canon_netlist.py, then R9t and R9): one netlist, byte for byte.
 - Placement and tree on R9's scan database at 4 threads (the stage scripts run by hand in a
   scratch folder): ``4_place.odb`` and ``6_cts.odb`` equal R9's byte for byte.
 - Global routing with both repair passes at 4 threads on R9t's tree: the same corner and
