@@ -45,5 +45,5 @@ Known limits
 - The register-file macro has a typical-only timing view, so every path through it is an estimate at SS and FF, and its power is the specification's 4 mW plus what its Liberty states.
 - The timing models carry no derate and the longest clock-to-output only, so hold at the block's outputs reads better at the top than in the block.
 - The sign-off ``rtl`` check passes, but 5 of its 17,055 compare points (``entry[7]`` of the dispatch queue's five entries) rest on 20,000 random cycles rather than a proof, and it compares with ``scan_en`` and ``scan_mode`` at 0 only.
-- Repeatability: synthesis, placement, tree and global routing with its repair have been shown to repeat byte for byte or report for report at 4 and 8 threads, and detailed routing for its first two iterations. A second clean ``make signoff`` of the release commit has not been run. The flow repeats only at the same ``NUM_THREADS`` (8), which its stamps record.
+- Repeatability: a clean clone's build gave R9's databases byte for byte from synthesis through detailed routing (placement and tree also at 4 threads). The finish stage, the ECO rounds and the views were not run a second time, and a second whole clean ``make signoff`` of the release commit has not been run. The stamps record ``NUM_THREADS`` (8), and a build at another thread count is a new build.
 - The GDS carries the register-file macros as empty cells, to be replaced by the chip's.

@@ -191,7 +191,12 @@ Repeat
 - ``.ci/run`` from a clean clone of 26a9674 (empty build folder, empty HOME, no environment but
   ``PATH``) passed in 540 s. Its ``1_synth.v`` and ``4_place.odb`` equal R9's byte for byte, and
   so do the stamps of its stages.
-- A second clean ``make signoff`` was not run.
+- In that clone, ``make route`` at 8 threads (61 minutes) rebuilt the tree and routing stages by
+  its stamps: ``6_cts.odb``, the global-route guides, ``7_route.odb`` and ``7_route.def`` equal R9's
+  byte for byte, as do the reports of both repair passes and of the routed database; the SPEF
+  differs only in its date line. Detailed routing took the same 7 iterations (14,719 to 0).
+- Not run a second time: the finish stage, the ECO rounds and the views, and a whole second
+  ``make signoff``.
 
 Sign-off
 --------
