@@ -3,7 +3,7 @@ Leman-FPU integration note
 
 ``leman_fpu`` is a flat ASAP7 hard macro with one supply pair (VDD, VSS), two asynchronous clocks (``clk_core`` at 850 MHz, ``clk_apb`` at 100 MHz) and eight ``fakeregfile_128x64`` register-file macros inside. This note gives what the chip needs to place, connect, time and test it. The ports and their behaviour are specified in the Leman-FPU interface specification, and the reasons for the sizes below are in the Leman-FPU design plan.
 
-The block is signed off only where the README's release section says so. Figures come from run R9 (``make signoff`` from an empty build folder on commit 3da73ac, with its recorded sign-off on commit 839d0bc) unless a row names another run. Requirements are marked as such and do not change.
+Release 1.0 (commit bc4a631) is signed off: the sign-off command's release run on the database of run R9 ended in SIGNOFF PASS. Figures come from run R9 (``make signoff`` from an empty build folder on commit 3da73ac, with its recorded sign-off on commit 839d0bc) unless a row names another run. Requirements are marked as such and do not change.
 
 .. image:: ../runs/R9_final.png
    :width: 480
