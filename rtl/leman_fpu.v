@@ -367,6 +367,7 @@ module leman_fpu #(
         .clk              (clk_core),
         .reset            (core_reset),
         .stage_slot_bank  (stage_slot_bank),
+        .stage_active     (stage_active),
         .stage_rdout_bank (stage_rdout_bank),
         .bank_read_data   (bank_read_data),
         .slot_data        (slot_data),

@@ -189,9 +189,18 @@ module leman_writeback #(
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : gen_merge
+            // Each channel half takes a result word only when its own channel writes, and a fill row
+            // only in a fill cycle; otherwise its register inputs are held at zero. The half of a masked
+            // channel therefore stays still, and so does a bank without a write. A bank takes a result
+            // or a fill row in one cycle, never both, as the fill buffer takes only the write ports
+            // that write_busy_next leaves free.
             wire        from_result = write_low[b] | write_high[b];
             wire        from_fill   = fill_write[b];
-            wire [63:0] next_data   = from_result ? (write_low[b] ? low_data : high_data) : fill_word[64*b +: 64];
+            wire [1:0]  take_low    = {2{write_low[b]}} & write_half;
+            wire [1:0]  take_high   = {2{write_high[b]}} & write_half;
+            wire [63:0] next_data   = ({{32{take_low[1]}},  {32{take_low[0]}}}  & low_data) |
+                                      ({{32{take_high[1]}}, {32{take_high[0]}}} & high_data) |
+                                      ({64{from_fill}} & fill_word[64*b +: 64]);
             wire [1:0]  next_mask   = from_result ? write_half : 2'b11;
             wire [6:0]  next_row    = from_result ? write_row : fill_row[7*b +: 7];
             wire        low_enable  = (from_result & write_half[0]) | from_fill;
