@@ -160,7 +160,7 @@ Power
 
 The lane stages, the collectors, the writeback registers, the fill and read-out buffers, the APB registers, the dispatch and fill input registers, the write-pending bits, the sequencer's operation and token fields and the completion entries sit behind ``leman_clock_gate``, a wrapper around the kit's ICG cell. Most enables are registered one stage ahead from the channel mask and the valid bits, so they settle in the cycle before the registers that they gate. The input registers are the exception at the ports, where the gate takes ``fill_valid``, or ``disp_valid`` with the registered ready, within the port's input budget. The write-pending and sequencer gates open for any operation that waits at the queue head, because the launch decision settles too late for a gate enable. Gates are placed beside their registers, so consecutive stages share the clock tree down to its last levels and keep their common-path pessimism credit.
 
-A masked channel is a bubble that clocks no datapath register of the lane. The collector select moves only into a slot with an active channel, so the lane operands and the E0 decode hold their values through masked slots. The writeback's slot pipeline takes only slots that write, clear write-pending or complete an instruction, and the lane result is not zeroed in a masked slot, so the result bus into the merge registers holds as well.
+A masked channel is a bubble that clocks no datapath register of the lane. The collector select moves only into a slot with an active channel, so the lane operands and the E0 decode hold their values through masked slots. The writeback's slot pipeline takes only slots that write, clear write-pending or complete an instruction, and the lane result is not zeroed in a masked slot, so the result bus into the merge registers holds as well. A row holds one channel pair, so a pair with one active channel is still read whole; what belongs to its masked channel alone is kept still. The crossbar's slot selects are registered per channel half at the macro read edge, from the grant and the channel mask, and a masked half's select is 0, so that half of the slot stays at zero and the collector registers of that half, which its clock gate does not open, see no change at their inputs. The read data path keeps one AND gate per bit and bank. In the writeback each merge register half takes a result word only when its own channel writes and a fill row only in a fill cycle, and its inputs are otherwise held at zero.
 
 We measure three operating points with the testbench's activity on the routed netlist at the typical corner. The register-file macros are counted at the specification's 4 mW each and are not part of the ratios.
 
@@ -304,9 +304,11 @@ The chosen M7 pitch leaves about 40% of the limit as margin for the routed power
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 323635e. The first routed pass (run R2) measured partial load at 63.7% of full load, and the per-unit breakdown of run P1 traced it to about 1,090 flops clocked on every edge and to the collector select switching in masked slots. The clock gating of P1 was therefore taken into the RTL, and the RTL was frozen again at commit 0b04b69. Two changes followed, each with a reason from a report:
+The RTL was first frozen at commit 323635e. The first routed pass (run R2) measured partial load at 63.7% of full load, and the per-unit breakdown of run P1 traced it to about 1,090 flops clocked on every edge and to the collector select switching in masked slots. The clock gating of P1 was therefore taken into the RTL, and the RTL was frozen again at commit 0b04b69. Four changes followed, each with a reason from a report:
 
 - Commit 7ea2308 gave each operand its own copy of the collector select (384 loads on one flop, the worst path after the tree in P1) and took ``rdout_ready`` from 270 hold selects to the enable of the read-out register's clock gate (−82 ps routed in R2). Run R3 ran on it.
 - The merge of run P2 keeps masked slots out of the writeback slot pipeline and leaves the lane's result bus still in them (partial load from 59.6% to 58.2% on the clock-tree estimate).
+- Commit cf04fc0 makes the writeback's ``write_high`` the one-bank rotation of ``write_low`` as wiring. Synthesis already kept one set of flops for both, and the sign-off ``rtl`` check could not pair the merged registers.
+- Commit 86d7832 registers the crossbar's slot selects per channel half and holds the writeback merge inputs at zero outside their own writes, because ``make power`` failed on the alternate channel mask (60.5% of full load on run R9). The breakdown by unit of R9 (runs/R9-power-breakdown.txt) put the 0.644 mW between the alternate and upper-half masks in the writeback (0.190 mW), the crossbar (0.172), the bank arbiter (0.131) and the inputs of the collector halves that were not loaded (0.083). Release 1.1 is built on it (runs/R10-release.rst).
 
 A later RTL change needs a reason from a report, a review or a failing test. A change that is asked for as an ECO is made as a patch under eco/ applied to a copy, with the frozen RTL and scripts left as they are so that make still rebuilds the frozen database.

@@ -238,5 +238,27 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - not run
      - 13,843
      - 43,046
+   * - P3a
+     - 2c4af1c with an uncommitted RTL change (runs/P3-alternate-mask.rst)
+     - 1
+     - clock tree
+     - +53.5 placed, +38.0 after the tree
+     - 0, 0
+     - +26.0 SS, +9.5 FF after the tree
+     - not run
+     - not run
+     - 13,843
+     - 43,704
+   * - P3
+     - 86d7832
+     - 1
+     - clock tree
+     - +54.1 placed, +57.6 after the tree
+     - 0, 0
+     - +26.6 SS, +9.0 FF after the tree
+     - not run
+     - not run
+     - 13,843
+     - 43,176
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst and P2 in P2-partial-power.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst and P3a and P3 in P3-alternate-mask.rst.

@@ -11,8 +11,11 @@ has OpenSTA report the power of every cell. Cells are given to units by their na
     drives their net, followed back through other added buffers;
   - clock gates (ICG cells) and clock tree buffers are rows of their own, and are also split by the unit
     of the registers that they clock.
+It fails unless the cells of each run add up to the standard-cell power that make power reported from the
+same SAIF file, within 0.2%.
 """
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -48,6 +51,9 @@ UNITS = (
 ORDER = ("bank arbiter", "crossbar", "collector set 0", "collector set 1", "operand select", "lane front end",
          "lane", "writeback", "clock tree", "clock gates", "APB", "fill buffer", "read-out buffer",
          "sequencer and scoreboard", "dispatch and completion", "physical cells", "other")
+
+
+SUM_TOLERANCE = 0.002      # share of make power's standard-cell figure
 
 
 class BreakdownError(Exception):
@@ -256,6 +262,22 @@ def run(args):
             totals[name][group] += power[name][cell][4]
             if group in ("clock tree", "clock gates"):
                 clock_totals[name][f"{group}: {clock_unit[cell]}"] += power[name][cell][4]
+
+    # The cells must add up to the figure that make power reported from the same SAIF file, or the
+    # breakdown was run on another database, netlist or parasitics than that run.
+    for name in RUNS:
+        report = args.power_dir / f"{name}.power.json"
+        if not report.is_file():
+            raise BreakdownError(f"missing {report}")
+        figures = json.loads(report.read_text())
+        try:
+            reported = float(figures["Total"]["total"]) - float(figures["Macro"]["total"])
+        except (KeyError, TypeError, ValueError):
+            raise BreakdownError(f"unexpected report_power json in {report}")
+        summed = sum(totals[name].values())
+        if abs(summed - reported) > SUM_TOLERANCE * reported:
+            raise BreakdownError(f"{name}: the cells add up to {summed * 1e3:.3f} mW, but make power reported "
+                                 f"{reported * 1e3:.3f} mW from the same SAIF file")
 
     lines = [f"Standard-cell power by unit, mW, from the SAIF files of {args.power_dir}",
              f"database {args.db}, netlist {args.netlist}, parasitics {args.spef or 'as make power'}",
