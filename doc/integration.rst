@@ -3,9 +3,9 @@ Leman-FPU integration note
 
 ``leman_fpu`` is a flat ASAP7 hard macro with one supply pair (VDD, VSS), two asynchronous clocks (``clk_core`` at 850 MHz, ``clk_apb`` at 100 MHz) and eight ``fakeregfile_128x64`` register-file macros inside. This note gives what the chip needs to place, connect, time and test it. The ports and their behaviour are specified in the Leman-FPU interface specification, and the reasons for the sizes below are in the Leman-FPU design plan.
 
-Release 1.0 (commit bc4a631) is signed off: the sign-off command's release run on the database of run R9 ended in SIGNOFF PASS. Figures come from run R9 (``make signoff`` from an empty build folder on commit 3da73ac, with its recorded sign-off on commit 839d0bc) unless a row names another run. Requirements are marked as such and do not change.
+Release 1.1 is built from run R10 (``make signoff`` from an empty build folder on commit 86d7832, with its recorded sign-off on commit 12550f5, SIGNOFF PASS); the README names the commit of its release run. Figures come from run R10 unless a row names another run. Against release 1.0 (run R9) the outline, the pin set and edge regions, the supply straps and the port budgets are unchanged; the pins' positions within their regions, the timing models and the clock arrivals below changed with the new placement and tree, so a top must read the views of the release it integrates. Requirements are marked as such and do not change.
 
-.. image:: ../runs/R9_final.png
+.. image:: ../runs/R10_final.png
    :width: 480
 
 Outline
@@ -16,7 +16,7 @@ Outline
    :widths: 40 60
 
    * - item
-     - R9
+     - R10
    * - die
      - 146.988 x 97.740 um (14,366.6 um2), aspect 1.504
    * - core
@@ -24,11 +24,11 @@ Outline
    * - macro row
      - four pairs of 8.36 x 33.6 um macros, x 16.04 to 130.92 um, y 9.19 to 42.79 um
    * - standard cells
-     - 43,602 without taps and fill, 62.1% utilization
+     - 43,351 without taps and fill, 62.3% utilization
    * - views written
      - ``make views``: GDS, LEF abstract, netlists with and without physical cells, SPEF, flat SDC per mode, Liberty model at SS, TT and FF
 
-The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R9 the model check passes at SS, TT and FF within its 5 ps tolerance, with the largest compared difference 1.24 ps (output setup at SS) and the clock latencies equal to the block's. The models' clock arcs assume the clock pin driven like the SDC's driver (a ``BUFx4``), and a top with another driver adds its own delay into the pin's 12.4 fF.
+The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R10 the model check passes at SS, TT and FF within its 5 ps tolerance, with the largest compared difference 1.96 ps (output setup at SS) and the clock latencies equal to the block's. The models' clock arcs assume the clock pin driven like the SDC's driver (a ``BUFx4``), and a top with another driver adds its own delay into the pin's 12.4 fF.
 
 Pins
 ----
@@ -91,7 +91,7 @@ The supply pins are the M9 straps of the block's mesh, 1.6 um wide on a 21.6 um 
      - 3.68, 25.28, 46.88, 68.48, 90.08, 111.68, 133.28
      - y 1.07 to 96.67
 
-The chip's grid must reach every strap of both nets. The drop limit is 3% per rail (21 mV at 0.7 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 17.5 mW at full load on R9 at TT. Sign-off's analysis of R9 fed every M9 strap over its whole length and gave 1.80% (12.6 mV at bank 5) on VDD and 1.69% on VSS. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
+The chip's grid must reach every strap of both nets. The drop limit is 3% per rail (21 mV at 0.7 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 17.6 mW at full load on R10 at TT. Sign-off's analysis of R10 fed every M9 strap over its whole length and gave 1.80% (12.6 mV at bank 5) on VDD and 1.69% on VSS. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
 
 Layers
 ------
@@ -151,19 +151,19 @@ Both clocks are timed with the default 50% waveform, and every flop takes the ri
    * - period, shift mode (requirement)
      - 10 ns
      - 10 ns
-   * - mean arrival at the port registers, SS (R9)
-     - 263.2 ps
-     - 129.8 ps
-   * - mean arrival at the port registers, TT (R9)
-     - 195.0 ps
-     - 94.9 ps
-   * - mean arrival at the port registers, FF (R9)
-     - 157.9 ps
-     - 76.0 ps
+   * - mean clock arrival, SS (R10)
+     - 289.9 ps
+     - 131.5 ps
+   * - mean clock arrival, TT (R10)
+     - 216.5 ps
+     - 95.9 ps
+   * - mean clock arrival, FF (R10)
+     - 176.4 ps
+     - 76.7 ps
 
-The mean arrival is sign-off's, and it is the point from which the port budgets below count. The plan aims at about 250 ps at SS. The chip should clock the block's neighbours late by this insertion delay, so that each side keeps the budget given to it. The project's metric script reads the same figure as sign-off since it reads the stage's SPEF.
+The mean arrival is sign-off's, over every flop of the clock, and it is the point from which the port budgets below count. The plan aims at about 250 ps at SS, and the project's limit of 275 ps is missed on R10 (a row of signoff/pending); the port registers' own arrivals lie within sign-off's port skew of 37.2 ps at SS. The chip should clock the block's neighbours late by this insertion delay, so that each side keeps the budget given to it. The project's metric script reads the same figure as sign-off since it reads the stage's SPEF.
 
-Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R9 the metric script gives 36.2, 39.5, 44.2 and 38.0 ps for the four pairs at FF, so the macro clock lead is met for pair 2 and open for the other three. The tree aims every pair at 40 ps on its estimate; pair 3's only early tap is the root buffer, 85 um from its clock pins. Hold at the macro inputs passes at FF, with +7.4 ps at bank 3's write mask, the block's worst hold path at FF.
+Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R10 the metric script gives 43.8, 48.0, 61.3 and 51.1 ps for the four pairs at FF, so the macro clock lead is met for pairs 1 and 3 and open for pair 0 (under) and pair 2 (over). The tree aims every pair at 40 ps on its estimate. Hold at the macro inputs passes at FF; the block's worst hold path at FF has +8.0 ps.
 
 Resets
 ------
@@ -233,7 +233,7 @@ Budgets count from the mean clock arrival at the block's registers, not from the
 
 In shift mode the scan ports have 4.0 ns of the 10 ns period, and the functional ports, which the tester holds still, have 5.0 ns.
 
-``rdout_ready`` is the tightest input. It reaches the read-out output register in the same cycle through the enable of that register's clock gate, which is the worst setup path at TT and FF on R9 (at SS the worst, +24.9 ps, lies inside the lane), so its 640 ps budget has little margin to give. ``fill_valid`` and ``disp_valid`` also act within the cycle, on the clock gates of their input registers.
+``rdout_ready`` is the tightest input. It reaches the read-out output register in the same cycle through the enable of that register's clock gate, which is the worst setup path at TT and FF on R10 (+141.4 and +198.0 ps; at SS the worst, +27.7 ps, runs from the sequencer into a bank read enable), so its 640 ps budget has little margin to give. ``fill_valid`` and ``disp_valid`` also act within the cycle, on the clock gates of their input registers.
 
 Scan
 ----
@@ -246,11 +246,11 @@ Every flop is a mux-scan flop, stitched by location into eight chains of at most
 
    * - chain
      - clock
-     - flops (R9)
+     - flops (R10)
      - region
    * - 0 to 6
      - ``clk_core``
-     - 717 to 736
+     - 724 to 745
      - bands of the core from north (chain 0) to south (chain 6)
    * - 7
      - ``clk_apb``
@@ -274,7 +274,7 @@ Every flop is a mux-scan flop, stitched by location into eight chains of at most
      - 1
      - flops take SI, every clock gate passes its clock, reset pins act directly, both clocks at 10 ns (100 MHz)
 
-Both shift clocks run at 100 MHz, and chain 7 shifts on ``clk_apb``. Each ``scan_out`` is driven by a ``BUFx2`` beside the last flop of its chain and a port buffer at the pin, and ``scan_en`` is buffered at the clock-tree stage. The chains are stitched again after the clock tree so that the flops of one clock net follow each other. The shift simulation passes on R9's final database (8 chains, 5,176 flops, 800 shifts). Capture (``scan_mode`` at 1, ``scan_en`` at 0) has no constraint set of its own, so capture at speed is not timed yet.
+Both shift clocks run at 100 MHz, and chain 7 shifts on ``clk_apb``. Each ``scan_out`` is driven by a ``BUFx2`` beside the last flop of its chain and a port buffer at the pin, and ``scan_en`` is buffered at the clock-tree stage. The chains are stitched again after the clock tree so that the flops of one clock net follow each other. The shift simulation passes on R10's final database (8 chains, 5,224 flops, 809 shifts). Capture (``scan_mode`` at 1, ``scan_en`` at 0) has no constraint set of its own, so capture at speed is not timed yet.
 
 Register-file macro views
 -------------------------
@@ -291,4 +291,4 @@ The chip's register file will come with its own views, and these paths must be t
 Open items
 ----------
 
-The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R9 they are the plan's clock skew (39.6 ps against 30 ps) and macro-lead targets (three of four pairs under 50 ± 6 ps), and partial-load power for the alternate channel mask (60.5% of full load against 60%). Hold at FF passes with +7.4 ps, and setup at SS with +24.9 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
+The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R10 they are the plan's clock skew (73.0 ps against 30 ps), insertion delay (289.9 ps against the project's 275 ps) and macro-lead targets (pairs 0 and 2 outside 50 ± 6 ps). Partial-load power meets the statement at every half mask (alternate 58.0% of full load). Hold at FF passes with +8.0 ps, and setup at SS with +27.7 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.

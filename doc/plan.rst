@@ -238,30 +238,30 @@ Cells per unit. The statement estimates the lane at about 34,000 cells, the coll
 
    * - unit
      - statement
-     - synthesized (R9)
-     - final (R9, after the ECO rounds)
+     - synthesized (R10)
+     - final (R10, after the ECO rounds)
    * - FMA lane
      - 34,000
-     - 21,546
-     - 20,104
+     - 21,606
+     - 20,132
    * - collectors, crossbar and bank arbiter
      - 8,000
-     - 7,365
-     - 6,679
+     - 7,525
+     - 6,819
    * - writeback, control and APB
      - 6,000
-     - 11,786
-     - 11,048
+     - 11,034
+     - 10,245
    * - tree, repair, hold and port buffers, ties
      - none
      - 7
-     - 5,771
+     - 6,155
    * - all
      - about 50,000
-     - 40,704
-     - 43,602
+     - 40,172
+     - 43,351
 
-The lane came out at 59% of its estimate and writeback and control at almost twice theirs, which hold the eight merge registers with their multiplexers, the 128 write-pending bits and the fill and read-out buffers. The synthesized counts are from R9's netlist (the RTL of cf04fc0, in which the writeback's write_high is wiring; R7's netlist had 40,728 cells), grouped by top-level instance as ``make metrics`` groups them, and the final ones from ``make metrics`` on R9's final database. Of the 1,442 lane cells between the two columns, 1,202 are synthesis ``BUFx2`` cells, none of which the final netlist holds under a lane name; the flow's own buffers carry no unit name and are counted in the fourth row. The locked limits plan 100,000 cells as a ceiling on purpose, since synthesis settings alone move the count by half.
+The lane came out at 59% of its estimate and writeback and control at almost twice theirs, which hold the eight merge registers with their multiplexers, the 128 write-pending bits and the fill and read-out buffers. The synthesized counts are from R10's netlist (the RTL of 86d7832; R9's netlist, on the RTL of cf04fc0, had 40,704 cells), grouped by top-level instance as ``make metrics`` groups them, and the final ones from ``make metrics`` on R10's final database. Synthesis buffers that the final netlist no longer holds under a unit name account for much of the difference between the two columns (counted on R9: 1,202 of its 1,442 lane cells); the flow's own buffers carry no unit name and are counted in the fourth row. The locked limits plan 100,000 cells as a ceiling on purpose, since synthesis settings alone move the count by half.
 
 Area. The estimate of 48,000 cells at about 0.14 um2 each is 6,700 um2 of cells. With the macros (8 x 281 um2) that is 9,000 um2, and at 56% the core is about 16,000 um2, or about 155 x 103 um. The first synthesis sets the real figure.
 

@@ -1,10 +1,92 @@
 Leman-FPU release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 is built from run R10: ``make signoff`` from an empty build folder at 8 threads on commit 86d7832 (runs/R10-release.rst). On its database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS on commit 12550f5 (29 groups pass), and the README names the commit of the release run. It meets the statement's partial-load limit at every half mask, which release 1.0 missed for the alternate channel masks.
+
+What changed:
+
+- RTL (commit 86d7832). The crossbar's slot selects are registered per channel half, and a masked channel's half is cleared, so that half of a slot stays at zero and the collector registers of that half see no change at their inputs; the read data path into the collector keeps one AND gate per bit and bank. In the writeback each merge register half takes a result word only when its own channel writes and a fill row only in a fill cycle, and its inputs are otherwise held at zero. The reason is ``make power``'s failure on the alternate mask in release 1.0, and the breakdown by unit of its final database (runs/R9-power-breakdown.txt, runs/P3-alternate-mask.rst).
+- The interface, the ports and their timing budgets, the outline, the edge regions of the pins and the power grid are unchanged. The pins' positions within their regions, the timing models and the clock arrivals changed with the new placement and tree (doc/integration.rst).
+- tests/power/breakdown.py breaks ``make power``'s figures down by unit. ``make power``'s own scripts, workloads, corner and ratios are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.1 (R10)
+     - release 1.0 (R9)
+   * - full load, standard cells at TT
+     - 17.638 mW
+     - 17.518 mW
+   * - alternate masks (``partial_alt``)
+     - 10.233 mW, 58.0%
+     - 10.592 mW, 60.5% (missed)
+   * - random half masks (``partial``)
+     - 10.143 mW, 57.5%
+     - 10.304 mW, 58.8%
+   * - upper half (``partial_upper``)
+     - 9.998 mW, 56.7%
+     - 9.947 mW, 56.8%
+   * - idle
+     - 1.859 mW, 10.5%
+     - 1.860 mW, 10.6%
+   * - throughput
+     - one SIMD16 instruction per 16 cycles
+     - one SIMD16 instruction per 16 cycles
+   * - setup at SS / TT / FF
+     - +27.7 / +141.4 / +198.0 ps
+     - +24.9 / +159.2 / +223.3 ps
+   * - hold at SS / TT / FF
+     - +30.7 / +17.5 / +8.0 ps
+     - +26.0 / +17.6 / +7.4 ps
+   * - port skew at SS, clock slew at TT
+     - 37.2 ps, 30.5 ps
+     - 17.1 ps, 28.4 ps
+   * - clock skew, insertion delay at SS
+     - 73.0 ps, 289.9 ps
+     - 39.6 ps, 263.2 ps
+   * - macro clock lead at FF, pairs 0 to 3
+     - 43.8, 48.0, 61.3, 51.1 ps
+     - 36.2, 39.5, 44.2, 38.0 ps
+   * - static IR drop, VDD / VSS
+     - 1.80% / 1.69%
+     - 1.80% / 1.69%
+   * - synthesized cells, final cells
+     - 40,172, 43,351
+     - 40,704, 43,602
+   * - cell area, utilization
+     - 6,295.9 um2, 62.3%
+     - 6,270.6 um2, 62.1%
+   * - wire length
+     - 422,149 um
+     - 399,102 um
+   * - scan shift simulation
+     - 8 chains, 5,224 flops, 809 shifts
+     - 8 chains, 5,176 flops, 800 shifts
+   * - views model check, largest difference
+     - 1.96 ps
+     - 1.24 ps
+
+The power figures are ``make power``'s on each release's final database, the timing and drop figures sign-off's, and the clock skew, insertion delay and lead ``make metrics``'s.
+
+Known limits of release 1.1:
+
+- The plan's clock targets: skew over the ``clk_core`` flops is 73.0 ps at SS against 30 ps, the insertion delay 289.9 ps against the project's 275 ps, and the macro clock lead 43.8, 48.0, 61.3 and 51.1 ps at FF against 50 ± 6 ps (pairs 1 and 3 meet it). All three are worse than in release 1.0 or newly missed: the tree is balanced on placement estimates, and routing clocked the read-out buffer rows and the writeback merge registers up to 41 ps later than the estimate. Sign-off's own clock checks pass (port skew 37.2 ps at SS against 58.8 ps, clock slew 30.5 ps at TT), and setup and hold pass at every corner.
+- Hold at FF has +8.0 ps of margin, and setup at SS +27.7 ps.
+- The register-file macro has a typical-only timing view, so every path through it is an estimate at SS and FF, and its power is the specification's 4 mW plus what its Liberty states.
+- The timing models carry no derate and the longest clock-to-output only, so hold at the block's outputs reads better at the top than in the block.
+- The sign-off ``rtl`` check passes, but 5 of its 17,199 compare points (``entry[7]`` of the dispatch queue's five entries) rest on 20,000 random cycles rather than a proof, and it compares with ``scan_en`` and ``scan_mode`` at 0 only.
+- Repeatability: R10's synthesized netlist and clock-tree database equal those of a separate build of the same commit (trial P3) byte for byte. Routing, the finish stage, the ECO rounds and the views were not built a second time.
+- The GDS carries the register-file macros as empty cells, to be replaced by the chip's.
+
 Release 1.0
 -----------
 
-Release 1.0 is commit bc4a631. Its database is run R9: ``make signoff`` from an empty build folder at 8 threads on commit 3da73ac, whose stage inputs the release commit leaves unchanged (runs/R9-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 839d0bc, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit bc4a631, 30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. Commits after bc4a631 change only documents, run records and the project's own rows of signoff/pending.
+Release 1.0 is commit bc4a631. Its database is run R9: ``make signoff`` from an empty build folder at 8 threads on commit 3da73ac, whose stage inputs the release commit leaves unchanged (runs/R9-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 839d0bc, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit bc4a631, 30 groups pass; frozen, antenna, levels and faults not applicable). Release 1.0 was signed off. The commits after bc4a631 up to 2c4af1c changed only documents, run records and the project's own rows of signoff/pending; 86d7832 changed the RTL for release 1.1. To rebuild release 1.0, check out bc4a631 in a clean clone and run ``make signoff`` from an empty build folder.
 
 Deliverables
 ------------
@@ -29,15 +111,15 @@ Deliverables
    * - timing models
      - ``leman_fpu_SS.lib``, ``leman_fpu_TT.lib``, ``leman_fpu_FF.lib``
 
-The LEF, SDC and Liberty views are committed under views/, written from R9's final database. The Leman-FPU integration note says how to place, supply, clock and test the block, and the Leman-FPU interface specification says what its ports do.
+The LEF, SDC and Liberty views are committed under views/, written from the final database of the latest release (R10 for release 1.1). The Leman-FPU integration note says how to place, supply, clock and test the block, and the Leman-FPU interface specification says what its ports do.
 
 Sign-off
 --------
 
 Sign-off is the machine's ``signoff`` command with the limits of signoff/leman_fpu.limits.toml. The project's own scripts cover what it does not measure: the scan shift simulation, the four-state reset check, the bank-port monitors of the testbench (``make probes``), the layout metrics (``make metrics``) and the power ratios (``make power``).
 
-Known limits
-------------
+Known limits of release 1.0
+---------------------------
 
 - Partial-load power for the alternate channel mask. The statement allows at most 60% of full load for SIMD16 with half the channels masked. ``make power`` on R9 gives 58.8% for random half masks and 56.8% for the upper half (0xFF00), but 60.5% for the alternate mask (0xAAAA), which misses the limit. The crossbar and the bank arbiter work per channel pair, so a pair with one active channel reads its whole row, and at the alternate mask every pair has one. The sign-off command does not judge this ratio; the project's own check fails on it.
 - The plan's clock targets: skew over the ``clk_core`` flops is 39.6 ps at SS against 30 ps, and the macro clock lead is 36.2, 39.5, 44.2 and 38.0 ps at FF against 50 ± 6 ps (pair 2 meets it). Sign-off's own clock checks pass (port skew 17.1 ps at SS, clock slew 28.4 ps at TT), and hold at the macro inputs passes at FF.

@@ -30,7 +30,7 @@ section "make metrics (build/metrics/metrics.txt)"
 cat build/metrics/metrics.txt
 section "make power (build/metrics/power.txt, ratios)"
 grep -E 'mW in standard cells|/full|power$' build/metrics/power.txt
-section "scan shift simulation"
-tail -1 build/scan_sim_r9.log
+section "scan shift simulation (build/scan_sim_RUN.log, the run in lower case)"
+grep -E '^(PASS|FAIL) scan shift' build/scan_sim_$(echo "$run" | tr 'A-Z' 'a-z').log
 section "make views-check (verdict lines)"
 grep -E '^(PASS|FAIL) model check' build/views_check.log

@@ -260,5 +260,16 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - not run
      - 13,843
      - 43,176
+   * - R10
+     - 86d7832, ``make signoff`` from an empty build folder
+     - 1
+     - GDS, three ECO rounds, recorded sign-off (12550f5)
+     - +57.6 after the tree, +31.9 global route, −3.6 routed, +27.7 after the ECO rounds
+     - 0, −3.6, 0
+     - +30.7 SS, +8.0 FF after the ECO rounds
+     - 0
+     - 0 router markers, sign-off passes
+     - 13,843
+     - 43,351
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst and P3a and P3 in P3-alternate-mask.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst, P3a and P3 in P3-alternate-mask.rst, and R10 in R10-release.rst.
