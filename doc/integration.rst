@@ -3,7 +3,7 @@ Leman-FPU integration note
 
 ``leman_fpu`` is a flat ASAP7 hard macro with one supply pair (VDD, VSS), two asynchronous clocks (``clk_core`` at 850 MHz, ``clk_apb`` at 100 MHz) and eight ``fakeregfile_128x64`` register-file macros inside. This note gives what the chip needs to place, connect, time and test it. The ports and their behaviour are specified in the Leman-FPU interface specification, and the reasons for the sizes below are in the Leman-FPU design plan.
 
-Release 1.1 is built from run R10 (``make signoff`` from an empty build folder on commit 86d7832, with its recorded sign-off on commit 12550f5, SIGNOFF PASS); the README names the commit of its release run. Figures come from run R10 unless a row names another run. Against release 1.0 (run R9) the outline, the pin set and edge regions, the supply straps and the port budgets are unchanged; the pins' positions within their regions, the timing models and the clock arrivals below changed with the new placement and tree, so a top must read the views of the release it integrates. Requirements are marked as such and do not change.
+Release 1.1 (commit 06b455e) is signed off: the sign-off command's release run on the database of run R10 ended in SIGNOFF PASS. R10 is ``make signoff`` from an empty build folder on commit 86d7832, with its recorded sign-off on commit 12550f5. Figures come from run R10 unless a row names another run. Against release 1.0 (run R9) the outline, the pin set and edge regions, the supply straps and the port budgets are unchanged; the pins' positions within their regions, the timing models and the clock arrivals below changed with the new placement and tree, so a top must read the views of the release it integrates. Requirements are marked as such and do not change.
 
 .. image:: ../runs/R10_final.png
    :width: 480

@@ -4,7 +4,7 @@ Leman-FPU release notes
 Release 1.1
 -----------
 
-Release 1.1 is built from run R10: ``make signoff`` from an empty build folder at 8 threads on commit 86d7832 (runs/R10-release.rst). On its database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS on commit 12550f5 (29 groups pass), and the README names the commit of the release run. It meets the statement's partial-load limit at every half mask, which release 1.0 missed for the alternate channel masks.
+Release 1.1 is commit 06b455e. Its database is run R10: ``make signoff`` from an empty build folder at 8 threads on commit 86d7832, whose stage inputs the release commit leaves unchanged (runs/R10-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 12550f5, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit 06b455e, 30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. It meets the statement's partial-load limit at every half mask, which release 1.0 missed for the alternate channel masks.
 
 What changed:
 

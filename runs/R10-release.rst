@@ -40,7 +40,7 @@ What ran
      - 01:19 (10 minutes)
      - SIGNOFF PASS, 29 groups pass, record not applicable
 
-The failing groups of the first sign-off run are the expected ones for a new database: its views and figures are compared with the previous release's until they are committed and recorded. The release run on the commit that the README names follows the recorded one.
+The failing groups of the first sign-off run are the expected ones for a new database: its views and figures are compared with the previous release's until they are committed and recorded. The release run, ``signoff run signoff/leman_fpu.toml --release -j 8`` on commit 06b455e (after 12550f5 only the sign-off record, the pending rows, run records and documents changed), ended in SIGNOFF PASS with 30 groups passing; R10-excerpts.txt lists each group's verdict.
 
 Repeat
 ------
