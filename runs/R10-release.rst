@@ -119,7 +119,11 @@ Clock tree after routing
      - not among R9's latest
      -
 
-The latest flops are read-out rows 2 and 6. Their clock gate (``u_rdout_buffer.gen_row[6].u_gate.u_icg``) sits at x = 88.9 um, about 30 um west of the tree leaf that feeds it (x = 118.9 um), and its input slew is 111 ps at SS; the gated net then runs through a balancing ``BUFx2`` to a leaf buffer for flops at x = 63 to 92 um. In R9 the same gate sat beside its flops at x = 18.5 um. The tree stage balanced these branches on placement estimates, and the routed nets came out longer. Setup and hold pass at every corner on this tree, and sign-off's port skew (37.2 ps at SS against 58.8 ps) and clock slew (30.5 ps at TT against 60 ps) pass. The rows of signoff/pending carry these figures; balancing on routed clock nets, and holding each clock gate within reach of its leaf, were not tried.
+The latest flops are read-out rows 2 and 6. Their clock gate (``u_rdout_buffer.gen_row[6].u_gate.u_icg``) sits at x = 88.9 um, about 30 um west of the tree leaf that feeds it (x = 118.9 um), and its input slew is 111 ps at SS; the gated net then runs through a balancing ``BUFx2`` to a leaf buffer for flops at x = 63 to 92 um. In R9 the same gate sat beside its flops at x = 18.5 um. The tree stage balanced these branches on placement estimates, and the routed nets came out longer. The same script in its estimate mode on R10's tree database (M5 wire RC on placement Steiner trees, as the tree stage times it) puts the branch's 49 ps in these places:
+
+- up to the leaf buffer's output, 178.0 ps estimated and 196.1 ps routed (+18 ps), most of it on the net into ``delaybuf_4_clk_core`` (input slew 37.5 ps estimated, 58.0 ps routed);
+- the net from the leaf to the clock gate, 8.4 ps estimated and 32.0 ps routed, with the gate's input slew 41.0 ps estimated and 111.1 ps routed, which also slows the gate itself (+4 ps);
+- the gated branch below it, +3 ps. Setup and hold pass at every corner on this tree, and sign-off's port skew (37.2 ps at SS against 58.8 ps) and clock slew (30.5 ps at TT against 60 ps) pass. The rows of signoff/pending carry these figures; balancing on routed clock nets, and holding each clock gate within reach of its leaf, were not tried.
 
 Other figures
 -------------
