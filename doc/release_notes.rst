@@ -80,7 +80,7 @@ Known limits of release 1.1:
 - The register-file macro has a typical-only timing view, so every path through it is an estimate at SS and FF, and its power is the specification's 4 mW plus what its Liberty states.
 - The timing models carry no derate and the longest clock-to-output only, so hold at the block's outputs reads better at the top than in the block.
 - The sign-off ``rtl`` check passes, but 5 of its 17,199 compare points (``entry[7]`` of the dispatch queue's five entries) rest on 20,000 random cycles rather than a proof, and it compares with ``scan_en`` and ``scan_mode`` at 0 only.
-- Repeatability: R10's synthesized netlist and clock-tree database equal those of a separate build of the same commit (trial P3) byte for byte. Routing, the finish stage, the ECO rounds and the views were not built a second time.
+- Repeatability: in a clean clone of 3bffd65 with an empty build folder, ``make route NUM_THREADS=8`` gave R10's ``1_synth.v``, ``4_place.odb``, ``6_cts.odb`` and ``7_route.odb`` byte for byte, with equal stamps (the SPEF differs only in its date line). The finish stage, the ECO rounds and the views were not built a second time.
 - The GDS carries the register-file macros as empty cells, to be replaced by the chip's.
 
 Release 1.0

@@ -45,7 +45,7 @@ The failing groups of the first sign-off run are the expected ones for a new dat
 Repeat
 ------
 
-Trial P3 (runs/P3-alternate-mask.rst) ran ``make place`` and ``make cts`` of the same commit in a separate build folder before R10 started. R10's ``1_synth.v`` and ``6_cts.odb`` equal P3's byte for byte. Routing, the finish stage, the ECO rounds and the views were not built a second time.
+Trial P3 (runs/P3-alternate-mask.rst) ran ``make place`` and ``make cts`` of the same commit in a separate build folder before R10 started. R10's ``1_synth.v`` and ``6_cts.odb`` equal P3's byte for byte. After the release, in a clean clone of 3bffd65 with an empty build folder, ``make route NUM_THREADS=8`` gave R10's ``1_synth.v``, ``4_place.odb``, ``6_cts.odb`` and ``7_route.odb`` byte for byte, with equal stamps (the SPEF differs only in its date line); it ran from 01:35 to 02:46. The finish stage, the ECO rounds and the views were not built a second time.
 
 Power
 -----
