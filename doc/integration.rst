@@ -3,9 +3,9 @@ Leman-FPU integration note
 
 ``leman_fpu`` is a flat ASAP7 hard macro with one supply pair (VDD, VSS), two asynchronous clocks (``clk_core`` at 850 MHz, ``clk_apb`` at 100 MHz) and eight ``fakeregfile_128x64`` register-file macros inside. This note gives what the chip needs to place, connect, time and test it. The ports and their behaviour are specified in the Leman-FPU interface specification, and the reasons for the sizes below are in the Leman-FPU design plan.
 
-Release 1.1 (commit 06b455e) is signed off: the sign-off command's release run on the database of run R10 ended in SIGNOFF PASS. R10 is ``make signoff`` from an empty build folder on commit 86d7832, with its recorded sign-off on commit 12550f5. Figures come from run R10 unless a row names another run. Against release 1.0 (run R9) the outline, the pin set and edge regions, the supply straps and the port budgets are unchanged; the pins' positions within their regions, the timing models and the clock arrivals below changed with the new placement and tree, so a top must read the views of the release it integrates. Requirements are marked as such and do not change.
+Release 1.2 is signed off: the sign-off command's release run on the database of run R13 ended in SIGNOFF PASS, on the commit that the README names. R13 is ``make signoff`` from an empty build folder on commit be80118, with its recorded sign-off on commit 8b1bb16. Figures come from run R13 unless a row names another run. Against release 1.1 (run R10) only the clock tree changed: the outline, the pin set and positions, the LEF, the supply straps and the port budgets are unchanged, while the timing models and the clock arrivals below changed with the new tree, so a top must read the views of the release it integrates. Requirements are marked as such and do not change.
 
-.. image:: ../runs/R10_final.png
+.. image:: ../runs/R13_final.png
    :width: 480
 
 Outline
@@ -16,7 +16,7 @@ Outline
    :widths: 40 60
 
    * - item
-     - R10
+     - R13
    * - die
      - 146.988 x 97.740 um (14,366.6 um2), aspect 1.504
    * - core
@@ -24,11 +24,11 @@ Outline
    * - macro row
      - four pairs of 8.36 x 33.6 um macros, x 16.04 to 130.92 um, y 9.19 to 42.79 um
    * - standard cells
-     - 43,351 without taps and fill, 62.3% utilization
+     - 43,582 without taps and fill, 62.45% utilization (R10: 43,351, 62.3%); die, core and macro row as in R10
    * - views written
      - ``make views``: GDS, LEF abstract, netlists with and without physical cells, SPEF, flat SDC per mode, Liberty model at SS, TT and FF
 
-The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R10 the model check passes at SS, TT and FF within its 5 ps tolerance, with the largest compared difference 1.96 ps (output setup at SS) and the clock latencies equal to the block's. The models' clock arcs assume the clock pin driven like the SDC's driver (a ``BUFx4``), and a top with another driver adds its own delay into the pin's 12.4 fF.
+The kit has no layout for ``fakeregfile_128x64``, so the GDS carries each macro as an empty cell, to be replaced by the chip's register file. The views and their check are described in views/README.rst. The timing models carry no derate and only the longest clock-to-output, so the chip derates them itself and reads hold at the block's outputs with that in mind. On R13 the model check passes at SS, TT and FF within its 5 ps tolerance, with the largest compared difference 2.33 ps (output setup at SS; R10 1.96 ps) and the clock latencies equal to the block's. The models' clock arcs assume the clock pin driven like the SDC's driver (a ``BUFx4``), and a top with another driver adds its own delay into the pin's 12.4 fF.
 
 Pins
 ----
@@ -91,7 +91,7 @@ The supply pins are the M9 straps of the block's mesh, 1.6 um wide on a 21.6 um 
      - 3.68, 25.28, 46.88, 68.48, 90.08, 111.68, 133.28
      - y 1.07 to 96.67
 
-The chip's grid must reach every strap of both nets. The drop limit is 3% per rail (21 mV at 0.7 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 17.6 mW at full load on R10 at TT. Sign-off's analysis of R10 fed every M9 strap over its whole length and gave 1.80% (12.6 mV at bank 5) on VDD and 1.69% on VSS. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
+The chip's grid must reach every strap of both nets. The drop limit is 3% per rail (21 mV at 0.7 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 17.7 mW at full load on R13 at TT (R10 17.6 mW). Sign-off's analysis of R13 fed every M9 strap over its whole length and gave 1.80% (12.6 mV at bank 5) on VDD and 1.69% on VSS. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
 
 Layers
 ------
@@ -151,19 +151,48 @@ Both clocks are timed with the default 50% waveform, and every flop takes the ri
    * - period, shift mode (requirement)
      - 10 ns
      - 10 ns
-   * - mean clock arrival, SS (R10)
-     - 289.9 ps
-     - 131.5 ps
-   * - mean clock arrival, TT (R10)
-     - 216.5 ps
-     - 95.9 ps
-   * - mean clock arrival, FF (R10)
-     - 176.4 ps
-     - 76.7 ps
+   * - mean clock arrival, SS (R13; R10 289.9 and 131.5 ps)
+     - 274.3 ps
+     - 132.4 ps
+   * - mean clock arrival, TT (R13; R10 216.5 and 95.9 ps)
+     - 204.0 ps
+     - 96.6 ps
+   * - mean clock arrival, FF (R13; R10 176.4 and 76.7 ps)
+     - 165.6 ps
+     - 77.4 ps
 
-The mean arrival is sign-off's, over every flop of the clock, and it is the point from which the port budgets below count. The plan aims at about 250 ps at SS, and the project's limit of 275 ps is missed on R10 (a row of signoff/pending); the port registers' own arrivals lie within sign-off's port skew of 37.2 ps at SS. The chip should clock the block's neighbours late by this insertion delay, so that each side keeps the budget given to it. The project's metric script reads the same figure as sign-off since it reads the stage's SPEF.
+The mean arrival is sign-off's, over every flop of the clock, and it is the point from which the port budgets below count. The plan aims at about 250 ps at SS, and the project's limit of 275 ps is met on R13 (274.3 ps; release 1.1 read 289.9 ps). The port registers' own arrivals lie within sign-off's port skew of 18.7 ps at SS (release 1.1: 37.2 ps). The chip should clock the block's neighbours late by this insertion delay, so that each side keeps the budget given to it. The project's metric script reads the same figure as sign-off since it reads the stage's SPEF.
 
-Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R10 the metric script gives 43.8, 48.0, 61.3 and 51.1 ps for the four pairs at FF, so the macro clock lead is met for pairs 1 and 3 and open for pair 0 (under) and pair 2 (over). The tree aims every pair at 40 ps on its estimate. Hold at the macro inputs passes at FF; the block's worst hold path at FF has +8.0 ps.
+The timing models give the top the clock latency of ``clk_core`` as a minimum and a maximum clock tree path, from the clock pin to the earliest and the latest clocked pin (the register-file macros are the earliest). A top that balances its tree to the block reads these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``clk_core`` clock tree path in the models, rise / fall
+     - SS
+     - TT
+     - FF
+   * - minimum, release 1.2 (R13)
+     - 174.4 / 176.6 ps
+     - 126.5 / 128.2 ps
+     - 99.6 / 101.0 ps
+   * - maximum, release 1.2 (R13)
+     - 281.6 / 294.3 ps
+     - 214.0 / 224.1 ps
+     - 178.9 / 189.3 ps
+   * - minimum, release 1.1 (R10)
+     - 186.2 / 193.5 ps
+     - 137.8 / 141.9 ps
+     - 110.6 / 113.1 ps
+   * - maximum, release 1.1 (R10)
+     - 327.7 / 345.6 ps
+     - 256.4 / 275.2 ps
+     - 217.5 / 234.9 ps
+
+Against release 1.1 the maximum path is 46 ps shorter at SS (rise) and 38 ps at FF, and the minimum 12 and 11 ps shorter: a top built for release 1.1's latency must balance its tree again for 1.2. ``make views-check`` compares each model's clock latency with the block's own timing at every corner, and they agree to 0.01 ps.
+
+Inside the block the register-file macros are clocked ahead of the flops that drive them, so that they meet their 50 ps hold at FF without delay chains. The plan asks for 50 ± 6 ps at FF. On R13 the metric script gives 51.3, 47.4, 48.6 and 56.3 ps for the four pairs at FF, so the macro clock lead is met for pairs 0 to 2 and open for pair 3 (0.3 ps over; release 1.1 missed pairs 0 and 2 at 43.8 and 61.3 ps). Hold at the macro inputs passes at FF; the block's worst hold path at FF has +6.8 ps.
 
 Resets
 ------
@@ -233,7 +262,7 @@ Budgets count from the mean clock arrival at the block's registers, not from the
 
 In shift mode the scan ports have 4.0 ns of the 10 ns period, and the functional ports, which the tester holds still, have 5.0 ns.
 
-``rdout_ready`` is the tightest input. It reaches the read-out output register in the same cycle through the enable of that register's clock gate, which is the worst setup path at TT and FF on R10 (+141.4 and +198.0 ps; at SS the worst, +27.7 ps, runs from the sequencer into a bank read enable), so its 640 ps budget has little margin to give. ``fill_valid`` and ``disp_valid`` also act within the cycle, on the clock gates of their input registers.
+``rdout_ready`` is the tightest input. It reaches the read-out output register in the same cycle through the enable of that register's clock gate, which is the worst setup path at TT and FF on R13 (+194.4 and +249.8 ps; at SS the worst, +38.5 ps, runs from the dispatch queue's read pointer into a scoreboard bit), so its 640 ps budget has little margin to give. ``fill_valid`` and ``disp_valid`` also act within the cycle, on the clock gates of their input registers.
 
 Scan
 ----
@@ -246,7 +275,7 @@ Every flop is a mux-scan flop, stitched by location into eight chains of at most
 
    * - chain
      - clock
-     - flops (R10)
+     - flops (R13, as R10)
      - region
    * - 0 to 6
      - ``clk_core``
@@ -274,7 +303,7 @@ Every flop is a mux-scan flop, stitched by location into eight chains of at most
      - 1
      - flops take SI, every clock gate passes its clock, reset pins act directly, both clocks at 10 ns (100 MHz)
 
-Both shift clocks run at 100 MHz, and chain 7 shifts on ``clk_apb``. Each ``scan_out`` is driven by a ``BUFx2`` beside the last flop of its chain and a port buffer at the pin, and ``scan_en`` is buffered at the clock-tree stage. The chains are stitched again after the clock tree so that the flops of one clock net follow each other. The shift simulation passes on R10's final database (8 chains, 5,224 flops, 809 shifts). Capture (``scan_mode`` at 1, ``scan_en`` at 0) has no constraint set of its own, so capture at speed is not timed yet.
+Both shift clocks run at 100 MHz, and chain 7 shifts on ``clk_apb``. Each ``scan_out`` is driven by a ``BUFx2`` beside the last flop of its chain and a port buffer at the pin, and ``scan_en`` is buffered at the clock-tree stage. The chains are stitched again after the clock tree so that the flops of one clock net follow each other. The shift simulation passes on R13's final database (8 chains, 5,224 flops, 809 shifts). Capture (``scan_mode`` at 1, ``scan_en`` at 0) has no constraint set of its own, so capture at speed is not timed yet.
 
 Register-file macro views
 -------------------------
@@ -291,4 +320,4 @@ The chip's register file will come with its own views, and these paths must be t
 Open items
 ----------
 
-The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R10 they are the plan's clock skew (73.0 ps against 30 ps), insertion delay (289.9 ps against the project's 275 ps) and macro-lead targets (pairs 0 and 2 outside 50 ± 6 ps). Partial-load power meets the statement at every half mask (alternate 58.0% of full load). Hold at FF passes with +8.0 ps, and setup at SS with +27.7 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
+The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R13 they are the plan's clock skew (33.5 ps against 30 ps) and the macro lead of pair 3 (56.3 ps against 50 ± 6 ps). The insertion delay (274.3 ps) meets the project's 275 ps. Partial-load power meets the statement at every half mask (alternate 58.2% of full load). Hold at FF passes with +6.8 ps, and setup at SS with +38.5 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.

@@ -1,10 +1,120 @@
 Leman-FPU release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit named in the README, on which ``signoff run signoff/leman_fpu.toml --release`` ended in SIGNOFF PASS. Its database is run R13: ``make signoff`` from an empty build folder at 8 threads on commit be80118, whose stage inputs the release commit leaves unchanged (runs/R13-build.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 8b1bb16 with R13's views committed, 29 groups pass). Release 1.2 changes the block's clock tree only: no RTL, port, budget, outline or power grid changed.
+
+What changed:
+
+- Clock gates are placed at their flops before the tree, pulled at most 2 um towards their driver, and copied when more than 25 um away; the tree stage fails on a gate past its reach (commit 0f9f4e1).
+- A global route stage (``7_groute``) balances the tree on global-route parasitics and aims each register-file pair's clock lead at 53 ps at FF, then repairs hold on the same parasitics. The finish stage legalizes the delay buffers of that balance and routes their nets again (commits 5adf0cd and fc856c0).
+- The GDS is streamed without time stamps (flow/stream_gds.py), so two streams of one database give one digest.
+- A proof that no register-file bank takes a result word and a fill row in one cycle (``make proofs``).
+- The timing models and SDC views are R13's. The clock latency that the models give is 46 ps shorter at SS (doc/integration.rst, section Clocks); the pins, LEF and port budgets are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.2 (R13)
+     - release 1.1 (R10)
+     - release 1.0 (R9)
+   * - clock skew at SS (plan 30 ps)
+     - 33.5 ps
+     - 73.0 ps
+     - 39.6 ps
+   * - mean insertion delay at SS (limit 275 ps)
+     - 274.3 ps
+     - 289.9 ps
+     - 263.2 ps
+   * - macro clock lead at FF, pairs 0 to 3 (50 ± 6 ps)
+     - 51.3, 47.4, 48.6, 56.3 ps
+     - 43.8, 48.0, 61.3, 51.1 ps
+     - 36.2, 39.5, 44.2, 38.0 ps
+   * - setup at SS / TT / FF
+     - +38.5 / +194.4 / +249.8 ps
+     - +27.7 / +141.4 / +198.0 ps
+     - +24.9 / +159.2 / +223.3 ps
+   * - hold at SS / TT / FF
+     - +25.5 / +16.2 / +6.8 ps
+     - +30.7 / +17.5 / +8.0 ps
+     - +26.0 / +17.6 / +7.4 ps
+   * - port skew at SS, clock slew at TT
+     - 18.7 ps, 28.2 ps
+     - 37.2 ps, 30.5 ps
+     - 17.1 ps, 28.4 ps
+   * - full load, standard cells at TT
+     - 17.662 mW
+     - 17.638 mW
+     - 17.518 mW
+   * - alternate masks (``partial_alt``)
+     - 10.284 mW, 58.2%
+     - 10.233 mW, 58.0%
+     - 10.592 mW, 60.5% (missed)
+   * - random half masks (``partial``)
+     - 10.193 mW, 57.7%
+     - 10.143 mW, 57.5%
+     - 10.304 mW, 58.8%
+   * - upper half (``partial_upper``)
+     - 10.044 mW, 56.9%
+     - 9.998 mW, 56.7%
+     - 9.947 mW, 56.8%
+   * - idle
+     - 1.913 mW, 10.8%
+     - 1.859 mW, 10.5%
+     - 1.860 mW, 10.6%
+   * - throughput
+     - one SIMD16 instruction per 16 cycles
+     - one SIMD16 instruction per 16 cycles
+     - one SIMD16 instruction per 16 cycles
+   * - static IR drop, VDD / VSS
+     - 1.80% / 1.69%
+     - 1.80% / 1.69%
+     - 1.80% / 1.69%
+   * - synthesized cells, final cells
+     - 40,172, 43,582
+     - 40,172, 43,351
+     - 40,704, 43,602
+   * - cell area, utilization
+     - 6,321.9 um2, 62.45%
+     - 6,295.9 um2, 62.3%
+     - 6,270.6 um2, 62.1%
+   * - wire length
+     - 417,797 um
+     - 422,149 um
+     - 399,102 um
+   * - scan shift simulation
+     - 8 chains, 5,224 flops, 809 shifts
+     - 8 chains, 5,224 flops, 809 shifts
+     - 8 chains, 5,176 flops, 800 shifts
+   * - views model check, largest difference
+     - 2.33 ps
+     - 1.96 ps
+     - 1.24 ps
+
+The power figures are ``make power``'s on each release's final database, the timing and drop figures sign-off's, and the clock skew, insertion delay and lead ``make metrics``'s.
+
+Known limits of release 1.2:
+
+- Clock skew over the ``clk_core`` flops is 33.5 ps at SS against the plan's 30 ps. Four flops below three of the global route stage's delay buffers end 2 to 3 ps past the rest; without them the spread is 30.3 ps (runs/R13-build.rst).
+- The macro clock lead of pair 3 (banks 6 and 7) is 56.3 ps at FF, 0.3 ps over 50 ± 6 ps; pairs 0 to 2 meet it. The global route stage accepts a lead within 53 ± 4 ps, and the ECO rounds moved pair 3 by 1.2 ps after it.
+- Hold at FF has +6.8 ps of margin (1.2 ps less than release 1.1), and setup at SS +38.5 ps.
+- The global route stage locks its new delay buffers before it legalizes them and has no placement check of its own; the finish stage's repair of their overlaps stands in for one.
+- The register-file macro has a typical-only timing view, so every path through it is an estimate at SS and FF, and its power is the specification's 4 mW plus what its Liberty states.
+- The timing models carry no derate and the longest clock-to-output only, so hold at the block's outputs reads better at the top than in the block.
+- The sign-off ``rtl`` check passes, but 5 of its compare points (``entry[7]`` of the dispatch queue's five entries) rest on random cycles rather than a proof, and it compares with ``scan_en`` and ``scan_mode`` at 0 only.
+- Repeatability: R13's global and detailed route figures equal those of R11, built from the same stage inputs on another machine, to the tenth of a picosecond; no file of the two was compared byte for byte, since R11's are lost. A second whole ``make signoff`` of the release commit has not been run.
+- The GDS carries the register-file macros as empty cells, to be replaced by the chip's.
+
+To rebuild release 1.2, check out its commit in a clean clone and run ``make signoff`` from an empty build folder.
+
 Release 1.1
 -----------
 
-Release 1.1 is commit 06b455e. Its database is run R10: ``make signoff`` from an empty build folder at 8 threads on commit 86d7832, whose stage inputs the release commit leaves unchanged (runs/R10-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 12550f5, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit 06b455e, 30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. It meets the statement's partial-load limit at every half mask, which release 1.0 missed for the alternate channel masks.
+Release 1.1 is commit 06b455e. To rebuild it, check out 06b455e in a clean clone and run ``make signoff`` from an empty build folder. Its database is run R10: ``make signoff`` from an empty build folder at 8 threads on commit 86d7832, whose stage inputs the release commit leaves unchanged (runs/R10-release.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 12550f5, 29 groups pass) and ``signoff run signoff/leman_fpu.toml --release`` in SIGNOFF PASS (on commit 06b455e, 30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. It meets the statement's partial-load limit at every half mask, which release 1.0 missed for the alternate channel masks.
 
 What changed:
 
@@ -111,7 +221,7 @@ Deliverables
    * - timing models
      - ``leman_fpu_SS.lib``, ``leman_fpu_TT.lib``, ``leman_fpu_FF.lib``
 
-The LEF, SDC and Liberty views are committed under views/, written from the final database of the latest release (R10 for release 1.1). The Leman-FPU integration note says how to place, supply, clock and test the block, and the Leman-FPU interface specification says what its ports do.
+The LEF, SDC and Liberty views are committed under views/, written from the final database of the latest release (R13 for release 1.2; R10 for release 1.1). The Leman-FPU integration note says how to place, supply, clock and test the block, and the Leman-FPU interface specification says what its ports do.
 
 Sign-off
 --------

@@ -27,3 +27,8 @@ What had run when this record was written (15:25)
      - started 14:41; R11's took 64 minutes
 
 The finish stage, the ECO rounds, the views, the build record and the sign-off run had not started. ``make metrics-groute`` was not run on R12, and no file of R12 was compared with R11's byte for byte, since R11's files are lost: the equal slack figures above are all that ties the two builds together so far.
+
+Outcome
+-------
+
+The session that ran R12 ended while its detailed route ran, and the machine that held its build folder was replaced before the next one, so R12 has no routed database and nothing of it remains but the figures above. Its build was run again from an empty folder as R13 (R13-build.rst), whose tree and global route stages read the same slacks, and whose final database is release 1.2's.

@@ -307,12 +307,24 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
    * - R12
      - 97ac7c5, ``make signoff`` from an empty build folder
      - 1
-     - global route; detailed route running when recorded
+     - global route; detailed route ended by the end of its session, and the build folder was lost with its machine
      - +49.9 after the tree, +30.8 global route
      - 0, 0
      - +26.1 SS, +9.7 FF after the tree; +6.2 FF global route
      - 0
      - not run
+     - 13,843
      - not read
-     - not read
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst, P3a and P3 in P3-alternate-mask.rst, R10 in R10-release.rst, C1 to C7 in C-clock-trials.rst, R11 in R11-build.rst, and R12 in R12-build.rst.
+   * - R13
+     - be80118 (stage inputs of 97ac7c5), ``make signoff`` from an empty build folder; release 1.2
+     - 1
+     - final, ECO rounds, views, sign-off
+     - +49.9 after the tree, +30.8 global route, +38.9 routed, +38.5 final
+     - 0, 0, 0, 0
+     - +25.5 SS, +16.2 TT, +6.8 FF final, both modes
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 13,843
+     - 43,582 final
+
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst, P3a and P3 in P3-alternate-mask.rst, R10 in R10-release.rst, C1 to C7 in C-clock-trials.rst, R11 in R11-build.rst, R12 in R12-build.rst, and R13 in R13-build.rst.
