@@ -3,7 +3,7 @@ Leman-FPU integration note
 
 ``leman_fpu`` is a flat ASAP7 hard macro with one supply pair (VDD, VSS), two asynchronous clocks (``clk_core`` at 850 MHz, ``clk_apb`` at 100 MHz) and eight ``fakeregfile_128x64`` register-file macros inside. This note gives what the chip needs to place, connect, time and test it. The ports and their behaviour are specified in the Leman-FPU interface specification, and the reasons for the sizes below are in the Leman-FPU design plan.
 
-Release 1.2 is signed off: the sign-off command's release run on the database of run R13 ended in SIGNOFF PASS, on the commit that the README names. R13 is ``make signoff`` from an empty build folder on commit be80118, with its recorded sign-off on commit 8b1bb16. Figures come from run R13 unless a row names another run. Against release 1.1 (run R10) only the clock tree changed: the outline, the pin set and positions, the LEF, the supply straps and the port budgets are unchanged, while the timing models and the clock arrivals below changed with the new tree, so a top must read the views of the release it integrates. Requirements are marked as such and do not change.
+Release 1.2 (commit 4d667b9) is signed off: the sign-off command's release run on the database of run R13 ended in SIGNOFF PASS. R13 is ``make signoff`` from an empty build folder on commit be80118, with its recorded sign-off on commit 8b1bb16. Figures come from run R13 unless a row names another run. Against release 1.1 (run R10) only the clock tree changed: the outline, the pin set and positions, the LEF, the supply straps and the port budgets are unchanged, while the timing models and the clock arrivals below changed with the new tree, so a top must read the views of the release it integrates. Requirements are marked as such and do not change.
 
 .. image:: ../runs/R13_final.png
    :width: 480

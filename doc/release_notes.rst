@@ -4,7 +4,7 @@ Leman-FPU release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit named in the README, on which ``signoff run signoff/leman_fpu.toml --release`` ended in SIGNOFF PASS. Its database is run R13: ``make signoff`` from an empty build folder at 8 threads on commit be80118, whose stage inputs the release commit leaves unchanged (runs/R13-build.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 8b1bb16 with R13's views committed, 29 groups pass). Release 1.2 changes the block's clock tree only: no RTL, port, budget, outline or power grid changed.
+Release 1.2 is commit 4d667b9, on which ``signoff run signoff/leman_fpu.toml --release`` ended in SIGNOFF PASS (30 groups pass; frozen, antenna, levels and faults not applicable). The block is signed off. Its database is run R13: ``make signoff`` from an empty build folder at 8 threads on commit be80118, whose stage inputs the release commit leaves unchanged (runs/R13-build.rst). On that database ``signoff run signoff/leman_fpu.toml --record`` ended in SIGNOFF PASS (on commit 8b1bb16 with R13's views committed, 29 groups pass). Release 1.2 changes the block's clock tree only: no RTL, port, budget, outline or power grid changed.
 
 What changed:
 
@@ -109,7 +109,7 @@ Known limits of release 1.2:
 - Repeatability: R13's global and detailed route figures equal those of R11, built from the same stage inputs on another machine, to the tenth of a picosecond; no file of the two was compared byte for byte, since R11's are lost. A second whole ``make signoff`` of the release commit has not been run.
 - The GDS carries the register-file macros as empty cells, to be replaced by the chip's.
 
-To rebuild release 1.2, check out its commit in a clean clone and run ``make signoff`` from an empty build folder.
+To rebuild release 1.2, check out 4d667b9 in a clean clone and run ``make signoff`` from an empty build folder.
 
 Release 1.1
 -----------

@@ -6,7 +6,7 @@ Release 1.2 build (R13)
 
 R13's final database, after its ECO rounds (flow/picture.py on ``6_final.def``).
 
-R13 is ``make signoff`` (8 threads, ``NUM_THREADS`` at its default) from an empty build folder on a machine that had none of the earlier build folders, started at 15:55 on 2026-12-22 on commit be80118. No commit after 97ac7c5 changes an input of any stage, so it builds the tree of R11 (R11-build.rst), with the finish stage's repairs of 5adf0cd and fc856c0 in place from the start. Its build record names commit 6fa0372 (which adds only tests/analysis/clock_skew/group_table.py) with no changed file. That commit's message calls this run R12; it was renamed R13 to keep it apart from the earlier R12 (R12-build.rst), whose build folder was lost before its detailed routing ended. R13's figures are release 1.2's. Short excerpts of its reports are in R13-excerpts.txt (runs/make_excerpts.sh).
+R13 is ``make signoff`` (8 threads, ``NUM_THREADS`` at its default) from an empty build folder on a machine that had none of the earlier build folders, started at 15:55 on 2026-12-22 on commit be80118. No commit after 97ac7c5 changes an input of any stage, so it builds the tree of R11 (R11-build.rst), with the finish stage's repairs of 5adf0cd and fc856c0 in place from the start. Its build record names commit 6fa0372 (which adds only tests/analysis/clock_skew/group_table.py) with no changed file. That commit's message calls this run R12; it was renamed R13 to keep it apart from the earlier R12 (R12-build.rst), whose build folder was lost before its detailed routing ended. R13's figures are release 1.2's, and release 1.2 is commit 4d667b9. Short excerpts of its reports are in R13-excerpts.txt (runs/make_excerpts.sh).
 
 What ran
 --------
@@ -45,6 +45,9 @@ What ran
    * - ``make views-update``, commit 8b1bb16, ``signoff run --record -j 8``
      - 19:00
      - SIGNOFF PASS, 29 groups pass, record not applicable (figures written to runs/signoff.csv, commit 10f519d)
+   * - release documents, commit 4d667b9, ``signoff run --release -j 8``
+     - 19:45
+     - SIGNOFF PASS, 30 groups pass; frozen, antenna, levels and faults not applicable
 
 While R13's detailed route ran, ``.ci/run`` passed from a clean clone of be80118 beside the project's checkout (``NUM_THREADS=4``, an empty HOME, no environment but ``PATH``) in 499 s, with ``lock`` passing 3 of 3.
 
