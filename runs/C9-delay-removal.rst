@@ -1,7 +1,7 @@
 Trial C9: the delay buffers above the latest flops removed
 ==========================================================
 
-C9 tests the cause that R13-build.rst gives for release 1.2's clock skew. On a copy of R13's final database (``6_final.odb`` and ``6_final.spef`` of release 1.2, commit 4d667b9), tests/analysis/clock_skew/remove_delay_trial.tcl removed the three delay buffers that the global route stage had put above the four latest ``clk_core`` flops (``route_delay6170``, ``route_delay6173``, ``route_delay6194``, each a BUFx2 driving one leaf buffer), joined each buffer's load to its input net, and routed again incrementally the two nets that took the loads (``route_delay6170`` and ``route_delay6173`` sat on one net) with the 11 kept nets that end on a pin at a router tile edge, 13 nets in all, at 8 threads, from about 19:52 to 20:11 on 2026-12-22. The router ended with 0 violations, and the script extracted the result. ``tests/metrics/metrics.tcl`` and tests/analysis/clock_skew/group_table.py then read it. It is a trial only: the flow was not changed, and nothing of C9 is in release 1.2's database or views. Sign-off was not run on it, and no fill was placed.
+C9 tests the cause that R13-build.rst gives for release 1.2's clock skew. On a copy of R13's final database (``6_final.odb`` and ``6_final.spef`` of release 1.2, commit 4d667b9), tests/analysis/clock_skew/remove_delay_trial.tcl removed the three delay buffers that the global route stage had put above the four latest ``clk_core`` flops (``route_delay6170``, ``route_delay6173``, ``route_delay6194``, each a BUFx2 driving one leaf buffer), joined each buffer's load to its input net, and routed again incrementally the two nets that took the loads (``route_delay6170`` and ``route_delay6173`` sat on one net) with the 11 kept nets that end on a pin at a router tile edge, 13 nets in all, at 8 threads, from about 19:52 to 20:11 on 2026-12-22. The router ended with 0 violations, and the script extracted the result. ``tests/metrics/metrics.tcl`` and tests/analysis/clock_skew/group_table.py then read it. It is a trial only: the flow was not changed, and nothing of C9 is in release 1.2's database or views. Sign-off was not run on it, and no fill was placed. The script stops on a name that is no instance, and on an instance that is not a buffer: it was seen to stop on ``clkbuf_0_clk_core_missing`` and on the hold cell ``hold6293`` (an HB4xp67).
 
 .. list-table::
    :header-rows: 1
