@@ -6,7 +6,7 @@ Release 1.2 build (R13)
 
 R13's final database, after its ECO rounds (flow/picture.py on ``6_final.def``).
 
-R13 is ``make signoff`` (8 threads, ``NUM_THREADS`` at its default) from an empty build folder on a machine that had none of the earlier build folders, started at 15:55 on 2026-12-22 on commit be80118. No commit after 97ac7c5 changes an input of any stage, so it builds the tree of R11 (R11-build.rst), with the finish stage's repairs of 5adf0cd and fc856c0 in place from the start. Its build record names commit 6fa0372 (which adds only tests/analysis/clock_skew/group_table.py) with no changed file. That commit's message calls this run R12; it was renamed R13 to keep it apart from the earlier R12 (R12-build.rst), whose build folder was lost before its detailed routing ended. R13's figures are release 1.2's, and release 1.2 is commit 4d667b9. Short excerpts of its reports are in R13-excerpts.txt (runs/make_excerpts.sh).
+R13 is ``make signoff`` (8 threads, ``NUM_THREADS`` at its default) from an empty build folder on a machine that had none of the earlier build folders, started at 15:55 on 2026-12-22 on commit be80118. No commit after 97ac7c5 changes an input of any stage, so it builds the tree of R11 (R11-build.rst), with the finish stage's repairs of 5adf0cd and fc856c0 in place from the start. Its build record names commit 6fa0372 (which adds only tests/analysis/clock_skew/group_table.py) with no changed file. That commit's message, and that of 8b1bb16 (its views), call this run R12; it was renamed R13 to keep it apart from the earlier R12 (R12-build.rst), whose build folder was lost before its detailed routing ended. R13's figures are release 1.2's, and release 1.2 is commit 4d667b9. Short excerpts of its reports are in R13-excerpts.txt (runs/make_excerpts.sh).
 
 What ran
 --------
