@@ -34,6 +34,7 @@
     "rtl/leman_scoreboard.v",
     "rtl/leman_sequencer.v",
     "rtl/leman_sync.v",
+    "rtl/leman_tie.v",
     "rtl/leman_writeback.v"
   ],
   "inc": [],

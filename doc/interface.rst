@@ -475,7 +475,7 @@ The block is an APB3 completer. ``apb_pready`` comes from a register. Accesses t
      - ``ID``
      - RO
      - 0x4C4D0100
-     - block identifier and version 1.0
+     - block identifier, interface version and metal revision (table below)
    * - 0x004
      - ``CTRL``
      - RW
@@ -501,6 +501,27 @@ The block is an APB3 completer. ``apb_pready`` comes from a register. Accesses t
      - RW1C
      - 0x00000000 (core reset)
      - bits 3 to 0: OR of every ``cmpl_flags`` since the last clear. Writing 1 to a bit clears it.
+
+``ID`` is a constant of three fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - bits
+     - value
+     - field
+   * - 31 to 16
+     - 0x4C4D
+     - block identifier ("LM")
+   * - 15 to 8
+     - 0x01
+     - interface version, which changes only with the ports or the registers
+   * - 7 to 0
+     - 0x00
+     - metal revision, 0 in the base layers and counted up by each metal-only change
+
+Each revision bit is driven by its own tie cell, with a tie of the opposite value beside it, so that a metal-only change can set the revision together with the fix that it carries. Software should compare the identifier and the interface version, and report the revision.
 
 ``STATUS`` is sampled through synchronizers and lags the core by up to four APB cycles.
 

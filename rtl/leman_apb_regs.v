@@ -31,7 +31,7 @@ module leman_apb_regs #(
     input  [3:0]  core_flags          // valid with core_done
 );
 
-    localparam [31:0] ID_VALUE   = 32'h4C4D0100;
+    localparam [23:0] ID_VALUE   = 24'h4C4D01;  // ID bits 31 to 8
     localparam [3:0]  WAIT_LIMIT = 4'd9;
 
     wire        ctrl_clk;
@@ -129,7 +129,25 @@ module leman_apb_regs #(
     wire complete       = local_complete | core_error | core_complete;
     wire access_error   = (setup & ~hit_local & ~hit_core) | core_error;
 
-    wire [31:0] local_value = ({32{hit_id}} & ID_VALUE)
+    // METAL REVISION
+    // Each bit has its own low tie and a high tie beside it, so that a metal-only change sets it.
+    wire [7:0] revision;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_revision
+            leman_tie_low u_rev_lo (
+                .L (revision[bit_index])
+            );
+
+            (* keep *)
+            leman_tie_high u_rev_hi (
+                .H ()
+            );
+        end
+    endgenerate
+
+    wire [31:0] local_value = ({32{hit_id}} & {ID_VALUE, revision})
                             | ({32{hit_ctrl}} & {29'd0, ctrl_bits})
                             | ({32{hit_status}} & {30'd0, status_core_busy, status_core_reset})
                             | ({32{hit_scratch}} & scratch);

@@ -24,6 +24,13 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design_name 
 setattr -unset init
 hierarchy -check -top $design_name
 
+# METAL REVISION TIES
+# The revision's tie cells stay cells through synthesis, so that the read-out logic cannot fold
+# their constants and a metal edit can swap a bit's driver.
+# read_slang names each instance's module apart, hence the wildcards.
+blackbox leman_tie_high* leman_tie_low*
+setattr -set keep 1 t:leman_tie_high* t:leman_tie_low*
+
 # DUPLICATED REGISTERS
 # Copies of one register, named *_copy in the RTL, split a large fanout. They get keep, or opt_merge
 # folds them back into one flop.
@@ -68,6 +75,8 @@ abc -script $::env(FLOW_HOME)/scripts/$synth_abc_script {*}$liberty_args {*}$abc
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+chtype -set [lindex $tie_high 0] t:leman_tie_high*
+chtype -set [lindex $tie_low 0] t:leman_tie_low*
 
 # REPORTS
 tee -o $report_dir/synth_check.txt check
