@@ -97,8 +97,14 @@ proc scan_serpentine {units} {
 set scan_domain [dict create]
 set scan_root_of_net [dict create]
 set scan_unscanned {}
+set scan_spares 0
 foreach inst [$scan_block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    # Spare flops stay out of the chains until an ECO gives them a clock.
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        incr scan_spares
+        continue
+    }
     set net [[$inst findITerm CLK] getNet]
     if {![dict exists $scan_root_of_net $net]} {
         dict set scan_root_of_net $net [scan_clock_root $net]
@@ -457,8 +463,9 @@ puts $out "synchronizer pairs    [dict size $scan_second_of]"
 puts $out "scan_out ties removed $removed_ties"
 puts $out "unloaded buffers removed $removed_buffers"
 puts $out "unscanned flops       [llength $scan_unscanned]"
+puts $out "spare flops, unscanned $scan_spares"
 foreach line $scan_unscanned {
     puts $out "  [string map {\\ {}} $line]"
 }
 close $out
-puts "Scan: [dict size $visited] flops in [dict size $scan_chains] chains, [llength $scan_unscanned] unscanned"
+puts "Scan: [dict size $visited] flops in [dict size $scan_chains] chains, [llength $scan_unscanned] unscanned, $scan_spares spare flops left out"

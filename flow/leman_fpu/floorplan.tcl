@@ -136,3 +136,6 @@ foreach net {VDD VSS} {
         error "power grid: $net is not in one piece ($message)"
     }
 }
+
+# SPARE CELLS
+source $::env(DESIGN_DIR)/spares.tcl

@@ -18,6 +18,53 @@ set macro_channel 12.0                  ;# um between the pin sides of a pair
 set macro_halo 1.08                     ;# um of rows cut around every macro
 set tap_distance 25
 
+# SPARE CELLS
+# A cluster holds enough for a small fix in one place: two inverter and two buffer strengths, the
+# common gates, a mux (AO22 with an inverter) and two scan flops. Every input is tied to the
+# cluster's own TIELO; the TIEHI beside it is left open for an ECO.
+set spare_prefix spare
+set spare_cluster {
+    inv1_0  INVx1_ASAP7_75t_L
+    inv1_1  INVx1_ASAP7_75t_L
+    inv2    INVx2_ASAP7_75t_L
+    buf2    BUFx2_ASAP7_75t_L
+    buf4    BUFx4f_ASAP7_75t_L
+    nand2_0 NAND2x1_ASAP7_75t_L
+    nand2_1 NAND2x1_ASAP7_75t_L
+    nor2_0  NOR2x1_ASAP7_75t_L
+    nor2_1  NOR2x1_ASAP7_75t_L
+    aoi21   AOI21x1_ASAP7_75t_L
+    oai21   OAI21x1_ASAP7_75t_L
+    xor2    XOR2x1_ASAP7_75t_L
+    xnor2   XNOR2x1_ASAP7_75t_L
+    ao22    AO22x1_ASAP7_75t_L
+    dff_0   SDFHx1_ASAP7_75t_L
+    dff_1   SDFHx1_ASAP7_75t_L
+}
+set spare_tie_high {tiehi TIEHIx1_ASAP7_75t_L H}
+set spare_tie_low {tielo TIELOx1_ASAP7_75t_L L}
+# Two rows a cluster, lower row first, west to east.
+set spare_rows {
+    {tielo dff_0 inv1_0 nand2_0 nor2_0 aoi21 xor2 buf2}
+    {tiehi dff_1 inv1_1 inv2 nand2_1 nor2_1 oai21 xnor2 ao22 buf4}
+}
+# Cluster targets (um, lower left), moved east or west to the nearest free stretch of two rows. A
+# lattice about 20 um apart reaches every site, with two clusters down each macro channel, and
+# the control, dispatch, scoreboard, completion, APB and writeback areas take ten more.
+set spare_sites {
+    {3 3} {22 3} {44 3} {62 3} {84 3} {104 3} {124 3} {141 3}
+    {3 47} {21 47} {41 47} {61 47} {81 47} {101 47} {121 47} {141 47}
+    {11 62} {31 62} {53 62} {78 62} {103 62} {128 62} {3 77} {21 77}
+    {41 77} {65 77} {90 77} {115 77} {141 77} {11 92.5} {31 92.5} {53 92.5}
+    {78 92.5} {103 92.5} {128 92.5} {4 16} {4 31} {28 15} {28 32} {56.8 15}
+    {56.8 32} {85.5 15} {85.5 32} {114.3 15} {114.3 32} {140 16} {140 31} {8 52.5}
+    {3 56} {10 40} {10 24} {15 69} {25 70} {4 87} {20 87} {34 6}
+    {94 6}
+}
+# The metal revision's tie pairs sit in one row beside the APB read-out logic.
+set revision_site {6 50.5}
+set spare_reach 15                      ;# um from any standard-cell site to a full cluster
+
 # PINS
 set pin_layer_ns M5
 set pin_layer_ew M4
