@@ -84,8 +84,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt $(KI
 
 # ECO
 # Works on the final files in place and streams the GDS again when it has changed them.
+ECO_LOG = $(LOG_DIR)/9_eco$(if $(ECO_ROUND),_round$(ECO_ROUND)).log
 eco: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt | $(LIBS)
-	$(RUN_OPENROAD) flow/stages/9_eco.tcl > $(LOG_DIR)/9_eco.log 2>&1 || { tail -20 $(LOG_DIR)/9_eco.log; exit 1; }
+	ECO_ROUND=$(ECO_ROUND) $(RUN_OPENROAD) flow/stages/9_eco.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
 	if [ $(BUILD_DIR)/6_final.def -nt $(BUILD_DIR)/6_final.gds ]; then $(STREAM_GDS); fi
 
 # SIGNOFF
@@ -100,7 +101,7 @@ RECORD_FILE := $(BUILD_ROOT)/1/build_record.txt
 
 signoff:
 	$(MAKE) --no-print-directory LANES=1 finish
-	for round in $$(seq $(ECO_ROUNDS)); do $(MAKE) --no-print-directory LANES=1 eco || exit 1; done
+	for round in $$(seq $(ECO_ROUNDS)); do $(MAKE) --no-print-directory LANES=1 ECO_ROUND=$$round eco || exit 1; done
 	flow/check_built.sh $(BUILD_ROOT)/1 $(SIGNED_STAGES)
 	$(MAKE) --no-print-directory LANES=1 views
 	$(MAKE) --no-print-directory build-record

@@ -227,6 +227,6 @@ puts "ECO: [llength $edge_nets] kept nets end on a pin at a tile edge"
 
 # ROUTE
 puts "ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
-detailed_route -output_drc $report_dir/9_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set violations [drt::detailed_route_num_drvs]

@@ -3,6 +3,9 @@ source $::env(FLOW_DIR)/lib/reports.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(DESIGN_DIR)/clock.tcl
 
+# Each round of make signoff keeps its own reports and log.
+set eco_name [expr {[info exists ::env(ECO_ROUND)] ? "9_eco_round$::env(ECO_ROUND)" : "9_eco"}]
+
 read_db $build_dir/6_final.odb
 define_corners {*}$corners
 foreach corner $corners {
@@ -27,7 +30,7 @@ set block [ord::get_db_block]
 # slack under the round's own margin also starts a round: on run R7 the first round repaired hold
 # with that margin on its estimate of the rerouted nets, and their extracted wires then left
 # +0.035 ps at FF, which a round that waits for a violation never sees.
-report_corners $report_dir/9_eco_before_corners.txt
+report_corners $report_dir/${eco_name}_before_corners.txt
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set scan_loops [scan_loop_pins]
 if {[llength $scan_loops]} {
@@ -63,11 +66,11 @@ source $::env(DESIGN_DIR)/eco.tcl
 # A routing failure leaves the final views as they were, and the routed result is kept aside.
 if {$violations > $route_max_violations} {
     write_db $build_dir/9_eco_failed.odb
-    error "$violations routing violations left after the ECO, see $report_dir/9_eco_drc.rpt"
+    error "$violations routing violations left after the ECO, see $report_dir/${eco_name}_drc.rpt"
 }
 
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-report_cells $report_dir/9_eco_cells.txt
+report_cells $report_dir/${eco_name}_cells.txt
 
 # FILL
 set fill_cells {}
@@ -99,10 +102,10 @@ write_spef $build_dir/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/6_final.spef
 }
-report_corners $report_dir/9_eco_corners.txt
-report_clock_tree $report_dir/9_eco_clock.txt
-report_stage_timing $report_dir/9_eco
-set out [open $report_dir/9_eco.txt w]
+report_corners $report_dir/${eco_name}_corners.txt
+report_clock_tree $report_dir/${eco_name}_clock.txt
+report_stage_timing $report_dir/$eco_name
+set out [open $report_dir/$eco_name.txt w]
 puts $out "router violations    $violations"
 puts $out "changed cells        [llength $changed]"
 puts $out "rerouted nets        [dict size $touched]"
