@@ -66,6 +66,7 @@ $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 	$(RUN_OPENROAD) flow/stages/2_floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/2_floorplan.log; exit 1; }
 	$(call PICTURE,2_floorplan)
+	$(call SPARE_CHECK,2_floorplan)
 	$(call BUILT,2_floorplan)
 
 # SCAN FLOPS
@@ -74,6 +75,7 @@ $(BUILD_DIR)/3_scan.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.hash
 	$(RUN_OPENROAD) flow/stages/3_scan.tcl > $(LOG_DIR)/3_scan.log 2>&1 || { tail -20 $(LOG_DIR)/3_scan.log; exit 1; }
+	$(call SPARE_CHECK,3_scan)
 	$(call BUILT,3_scan)
 
 # PLACEMENT
@@ -84,6 +86,7 @@ $(BUILD_DIR)/4_place.hash: $(BUILD_DIR)/3_scan.odb FORCE
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.hash
 	$(RUN_OPENROAD) flow/stages/4_place.tcl > $(LOG_DIR)/4_place.log 2>&1 || { tail -20 $(LOG_DIR)/4_place.log; exit 1; }
 	$(call PICTURE,4_place)
+	$(call SPARE_CHECK,4_place)
 	$(call BUILT,4_place)
 
 # GLOBAL ROUTE
@@ -93,6 +96,7 @@ $(BUILD_DIR)/5_groute.hash: $(BUILD_DIR)/4_place.odb FORCE
 
 $(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/5_groute.hash
 	$(RUN_OPENROAD) flow/stages/5_groute.tcl > $(LOG_DIR)/5_groute.log 2>&1 || { tail -20 $(LOG_DIR)/5_groute.log; exit 1; }
+	$(call SPARE_CHECK,5_groute)
 	$(call BUILT,5_groute)
 
 # CHECKS

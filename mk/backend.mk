@@ -23,6 +23,7 @@ $(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.hash | $(LIBS)
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(RUN_OPENROAD) flow/stages/6_cts.tcl > $(LOG_DIR)/6_cts.log 2>&1 || { tail -20 $(LOG_DIR)/6_cts.log; exit 1; }
+	$(call SPARE_CHECK,6_cts)
 	$(call BUILT,6_cts)
 
 # GLOBAL ROUTE
@@ -34,6 +35,7 @@ $(BUILD_DIR)/7_groute.hash: $(BUILD_DIR)/6_cts.odb FORCE
 
 $(BUILD_DIR)/7_groute.odb: $(BUILD_DIR)/7_groute.hash | $(LIBS)
 	$(RUN_OPENROAD) flow/stages/7_groute.tcl > $(LOG_DIR)/7_groute.log 2>&1 || { tail -20 $(LOG_DIR)/7_groute.log; exit 1; }
+	$(call SPARE_CHECK,7_groute)
 	$(call BUILT,7_groute)
 
 $(BUILD_DIR)/7_groute.spef: $(BUILD_DIR)/7_groute.odb
@@ -52,6 +54,7 @@ $(BUILD_DIR)/7_route.hash: $(BUILD_DIR)/7_groute.odb FORCE
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_route.hash | $(LIBS)
 	$(RUN_OPENROAD) flow/stages/7_route.tcl > $(LOG_DIR)/7_route.log 2>&1 || { tail -20 $(LOG_DIR)/7_route.log; exit 1; }
 	$(call PICTURE,7_route)
+	$(call SPARE_CHECK,7_route)
 	$(call BUILT,7_route)
 
 # FINISH
@@ -61,6 +64,7 @@ $(BUILD_DIR)/6_final.hash: $(BUILD_DIR)/7_route.odb FORCE
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.hash | $(LIBS)
 	$(RUN_OPENROAD) flow/stages/8_finish.tcl > $(LOG_DIR)/8_finish.log 2>&1 || { tail -20 $(LOG_DIR)/8_finish.log; exit 1; }
+	$(call SPARE_CHECK,6_final)
 	$(call BUILT,6_final)
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
@@ -87,6 +91,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/klayout.lyt $(KI
 ECO_LOG = $(LOG_DIR)/9_eco$(if $(ECO_ROUND),_round$(ECO_ROUND)).log
 eco: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt | $(LIBS)
 	ECO_ROUND=$(ECO_ROUND) $(RUN_OPENROAD) flow/stages/9_eco.tcl > $(ECO_LOG) 2>&1 || { tail -20 $(ECO_LOG); exit 1; }
+	$(call SPARE_CHECK,6_final)
 	if [ $(BUILD_DIR)/6_final.def -nt $(BUILD_DIR)/6_final.gds ]; then $(STREAM_GDS); fi
 
 # SIGNOFF
