@@ -320,4 +320,4 @@ The chip's register file will come with its own views, and these paths must be t
 Open items
 ----------
 
-The open items of the latest run, each with its figure and cause, are in the README (section Closed and open) and in signoff/pending. On R13 they are the plan's clock skew (33.5 ps against 30 ps) and the macro lead of pair 3 (56.3 ps against 50 ± 6 ps). The insertion delay (274.3 ps) meets the project's 275 ps. Partial-load power meets the statement at every half mask (alternate 58.2% of full load). Hold at FF passes with +6.8 ps, and setup at SS with +38.5 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
+The open items of the latest run, each with its figure and cause, are in the README (sections Open and Closed) and in signoff/pending. On R13 they are the plan's clock skew (33.5 ps against 30 ps) and the macro lead of pair 3 (56.3 ps against 50 ± 6 ps). The insertion delay (274.3 ps) meets the project's 275 ps. Partial-load power meets the statement at every half mask (alternate 58.2% of full load). Hold at FF passes with +6.8 ps, and setup at SS with +38.5 ps. Setup, hold, slew and load limits, clock slew, port skew and structure pass in both modes at every corner.
