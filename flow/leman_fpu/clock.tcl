@@ -1277,7 +1277,7 @@ proc flops_below {inst} {
     return $found
 }
 
-# Leaf groups at a corner: dict of leaf driver name to {driver mean count}.
+# Leaf groups at a corner: dict of leaf driver name to {driver mean count earliest latest}.
 proc leaf_group_latencies {corner} {
     set groups [dict create]
     lassign [clock_sinks] flops
@@ -1292,9 +1292,36 @@ proc leaf_group_latencies {corner} {
         dict set drivers [$driver getName] $driver
     }
     dict for {name list} $values {
-        dict set groups $name [list [dict get $drivers $name] [mean $list] [llength $list]]
+        dict set groups $name [list [dict get $drivers $name] [mean $list] [llength $list] \
+            [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
     }
     return $groups
+}
+
+# Delay of a tree buffer in ps at a corner, input to output.
+proc buffer_delay {inst corner} {
+    set input [clock_latency [get_pins [$inst getName]/A] $corner]
+    set output [clock_latency [get_pins [$inst getName]/Y] $corner]
+    if {$input eq "" || $output eq ""} {
+        return ""
+    }
+    return [expr {$output - $input}]
+}
+
+# Median delay of the tree's delay buffers, the step that one more buffer adds.
+proc delay_step {corner fallback} {
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(clock_delay|route_delay)} [$inst getName]]} continue
+        set delay [buffer_delay $inst $corner]
+        if {$delay ne ""} {
+            lappend delays $delay
+        }
+    }
+    if {[llength $delays] < 5} {
+        return $fallback
+    }
+    return [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
 }
 
 # A delay buffer on the way up from a leaf driver whose flops all belong to late groups, nearest
@@ -1333,6 +1360,8 @@ proc insert_route_delay {pin} {
 # Macro pairs' leads at a corner: list of {macro_buffer lead}.
 proc macro_pair_leads {corner} {
     global macro_name cts_macro_pins
+    # The path iterators read only what the last timing update found.
+    sta::worst_slack_cmd max
     set cells [dict create]
     foreach cell [get_cells -hierarchical -filter "ref_name == $macro_name" *] {
         dict set cells [[sta::sta_to_db_inst $cell] getName] $cell
@@ -1357,19 +1386,90 @@ proc macro_pair_leads {corner} {
     return $result
 }
 
+# Clock latency of every flop below the tree at a corner, by instance.
+proc flop_latencies {corner} {
+    set latencies [dict create]
+    lassign [clock_sinks] flops
+    foreach pin $flops {
+        set latency [clock_latency $pin $corner]
+        if {$latency ne ""} {
+            dict set latencies [[sta::sta_to_db_pin $pin] getInst] $latency
+        }
+    }
+    return $latencies
+}
+
+# The clock gate above a leaf driver and the buffer that drives it, for a late group that has no
+# delay buffer of its own to lose: the gate's clock pin can move to that buffer's input net.
+# Returns {gate_pin old_net new_net saved_ps}, or empty.
+proc gate_lift {driver corner} {
+    set current $driver
+    set gate ""
+    for {set depth 0} {$depth < 6} {incr depth} {
+        if {[string match ICG* [[$current getMaster] getName]]} {
+            set gate $current
+            break
+        }
+        set current [clock_driver [$current findITerm A]]
+        if {$current eq ""} {
+            return ""
+        }
+    }
+    if {$gate eq ""} {
+        return ""
+    }
+    set upper [clock_driver [$gate findITerm CLK]]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+        return ""
+    }
+    set input_net [[$upper findITerm A] getNet]
+    if {$input_net eq "NULL"} {
+        return ""
+    }
+
+    # The gate must stay within the tree stage's reach of its new driver.
+    global cts_gate_driver_limit
+    set new_driver [clock_driver [$upper findITerm A]]
+    if {$new_driver eq ""} {
+        return ""
+    }
+    lassign [cell_centre $gate] gate_x gate_y
+    lassign [cell_centre $new_driver] driver_x driver_y
+    if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) > $cts_gate_driver_limit} {
+        return ""
+    }
+    set saved [buffer_delay $upper $corner]
+    if {$saved eq ""} {
+        return ""
+    }
+
+    # The gate's clock comes earlier by the same amount, which its enable must afford.
+    global route_setup_margin
+    set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+    if {$enable_slack eq "" || $enable_slack < $saved + $route_setup_margin} {
+        return ""
+    }
+    return [list [$gate getName]/CLK [[[$gate findITerm CLK] getNet] getName] [$input_net getName] $saved]
+}
+
 # One pass, measured on the current global-route parasitics: the pins to get a delay buffer ahead
-# of them and the delay buffers to take out.
+# of them and the delay buffers to take out. A group is early or late by its earliest or latest
+# flop, and a move is made only where the predicted latencies stay inside the current spread, so
+# that no change makes a new earliest or latest flop.
 proc balance_on_routes {pass target_name} {
     upvar $target_name target
-    global corners route_balance_percentile route_balance_tolerance cts_macro_lead route_macro_aim \
-        route_macro_tolerance
+    global corners route_balance_percentile route_balance_tolerance route_macro_aim \
+        route_macro_tolerance route_delay_fallback
     set corner [lindex $corners 0]
     set hold_corner [lindex $corners end]
     set groups [leaf_group_latencies $corner]
+    set flops [flop_latencies $corner]
+    set earliest [tcl::mathfunc::min {*}[dict values $flops]]
+    set latest [tcl::mathfunc::max {*}[dict values $flops]]
+    set step [delay_step $corner $route_delay_fallback]
     set latencies {}
     dict for {name entry} $groups {
-        lassign $entry driver value count
-        lappend latencies $value
+        lappend latencies [lindex $entry 1]
     }
     set sorted [lsort -real $latencies]
 
@@ -1378,7 +1478,7 @@ proc balance_on_routes {pass target_name} {
         set target [lindex $sorted [expr {[llength $sorted] * $route_balance_percentile / 100}]]
         set late_flops [dict create]
         dict for {name entry} $groups {
-            lassign $entry driver value
+            lassign $entry driver value count low high
             if {$value > $target + $route_balance_tolerance} {
                 foreach iterm [flops_below $driver] {
                     dict set late_flops [$iterm getInst] 1
@@ -1395,33 +1495,44 @@ proc balance_on_routes {pass target_name} {
 
     set late_flops [dict create]
     dict for {name entry} $groups {
-        lassign $entry driver value
-        if {$value > $target + $route_balance_tolerance} {
+        lassign $entry driver value count low high
+        if {$high > $target + $route_balance_tolerance} {
             foreach iterm [flops_below $driver] {
                 dict set late_flops [$iterm getInst] 1
             }
         }
     }
     set raise {}
+    set held 0
     dict for {name entry} $groups {
-        lassign $entry driver value
-        if {$value >= $target - $route_balance_tolerance} continue
+        lassign $entry driver value count low high
+        if {$low >= $target - $route_balance_tolerance} continue
+        if {$high + $step > $latest} {
+            incr held
+            continue
+        }
         set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
         lappend raise $name/$input_name
     }
+    # A macro pair moves only when the delay buffer's step brings its lead nearer the aim, because
+    # the step at FF (8 to 10 ps) is wider than the tolerance band.
+    set macro_step [delay_step $hold_corner [expr {$route_delay_fallback / 2.0}]]
     set macro_changes 0
     set remove {}
     foreach pair [macro_pair_leads $hold_corner] {
         lassign $pair buffer lead
         set error [expr {$lead - $route_macro_aim}]
-        if {$error > $route_macro_tolerance} {
+        if {$error > $route_macro_tolerance && abs($error - $macro_step) < abs($error)} {
             lappend raise [$buffer getName]/A
             incr macro_changes
         } elseif {$error < -$route_macro_tolerance} {
             set upper [clock_driver [$buffer findITerm A]]
             if {$upper ne "" && [regexp {^(clock_delay|route_delay)} [$upper getName]]} {
-                lappend remove [$upper getName]
-                incr macro_changes
+                set saved [buffer_delay $upper $hold_corner]
+                if {$saved ne "" && abs($error + $saved) < abs($error)} {
+                    lappend remove [$upper getName]
+                    incr macro_changes
+                }
             }
         }
         puts [format "Route balance pass %d: %s lead %.1f ps at %s (aim %.1f)" $pass [$buffer getName] \
@@ -1429,27 +1540,95 @@ proc balance_on_routes {pass target_name} {
     }
 
     # Late groups
+    set lift {}
     dict for {name entry} $groups {
-        lassign $entry driver value
-        if {$value > $target + $route_balance_tolerance} {
-            set delay [removable_delay $driver $late_flops]
-            if {$delay ne "" && [lsearch -exact $remove [$delay getName]] < 0} {
-                lappend remove [$delay getName]
+        lassign $entry driver value count low high
+        if {$high <= $target + $route_balance_tolerance} continue
+        set delay [removable_delay $driver $late_flops]
+        if {$delay eq ""} {
+            set move [gate_lift $driver $corner]
+            if {$move eq "" || [lsearch -exact -index 0 $lift [lindex $move 0]] >= 0} continue
+            if {$low - [lindex $move 3] < $earliest} {
+                incr held
+                continue
+            }
+            lappend lift $move
+            continue
+        }
+        if {[lsearch -exact $remove [$delay getName]] >= 0} continue
+        set saved [buffer_delay $delay $corner]
+        set lowest $latest
+        foreach iterm [flops_below $delay] {
+            set inst [$iterm getInst]
+            if {[dict exists $flops $inst]} {
+                set lowest [expr {min($lowest, [dict get $flops $inst])}]
             }
         }
+        if {$saved eq "" || $lowest - $saved < $earliest} {
+            incr held
+            continue
+        }
+        lappend remove [$delay getName]
     }
-    puts [format "Route balance pass %d: groups %.1f to %.1f ps, target %.1f ps, %d delays to remove, %d pins to delay, %d of them for macros" \
-        $pass [lindex $sorted 0] [lindex $sorted end] $target [llength $remove] [llength $raise] $macro_changes]
-    return [list $raise $remove]
+    set by_latest {}
+    dict for {name entry} $groups {
+        lappend by_latest [list $name [lindex $entry 4] [lindex $entry 3] [lindex $entry 2]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $by_latest] 0 2] {
+        lassign $entry name high low count
+        set delay [removable_delay [lindex [dict get $groups $name] 0] $late_flops]
+        puts [format "Route balance pass %d: late group %s, %d flops, %.1f to %.1f ps, delay above it %s" \
+            $pass $name $count $low $high [expr {$delay eq "" ? "none" : [$delay getName]}]]
+    }
+    foreach entry [lrange [lsort -real -increasing -index 2 $by_latest] 0 2] {
+        lassign $entry name high low count
+        puts [format "Route balance pass %d: early group %s, %d flops, %.1f to %.1f ps" $pass $name $count $low $high]
+    }
+    puts [format "Route balance pass %d: flops %.1f to %.1f ps, groups %.1f to %.1f ps, target %.1f ps, step %.1f ps, %d delays to remove, %d pins to delay, %d of them for macros, %d gates lifted, %d held inside the spread" \
+        $pass $earliest $latest [lindex $sorted 0] [lindex $sorted end] $target $step [llength $remove] \
+        [llength $raise] $macro_changes [llength $lift] $held]
+    return [list $raise $remove $lift]
+}
+
+# The stage's own delay buffers above any flop within the margin of the latest, with that flop's
+# latency.
+proc late_route_delays {corner margin} {
+    set flops [flop_latencies $corner]
+    set latest [tcl::mathfunc::max {*}[dict values $flops]]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match route_delay* [$inst getName]]} continue
+        set worst ""
+        foreach iterm [flops_below $inst] {
+            set flop [$iterm getInst]
+            if {![dict exists $flops $flop]} continue
+            set latency [dict get $flops $flop]
+            if {$latency >= $latest - $margin && ($worst eq "" || $latency > $worst)} {
+                set worst $latency
+            }
+        }
+        if {$worst ne ""} {
+            lappend found [list [$inst getName] $worst]
+        }
+    }
+    return $found
 }
 
 # The changes of one pass. Delay buffers go in before any is removed, because insert_buffer stops on
 # an estimate that a removal made stale (EST-0104). The removals go through the resizer: buffers
 # taken out by database edits on a trial left its parasitics inconsistent for the timing repair.
 proc apply_route_balance {changes} {
-    lassign $changes raise remove
+    lassign $changes raise remove lift
     foreach pin $raise {
         insert_route_delay [get_pins $pin]
+    }
+    # A late gate moves one tree level up, past the buffer that drove it.
+    foreach move $lift {
+        lassign $move pin old_net new_net
+        puts "Route balance: $pin moved from $old_net to $new_net"
+        if {![disconnect_pin $old_net $pin] || ![connect_pin $new_net $pin]} {
+            error "could not move $pin to $new_net"
+        }
     }
     # remove_buffers with no name strips every buffer of the design, so each name is checked first.
     foreach name $remove {

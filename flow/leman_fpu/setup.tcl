@@ -89,12 +89,14 @@ set clock_layers {M4 M7}
 set groute_adjustment 0.25
 
 # CLOCK BALANCE ON ROUTES
-# On run R10 the final extraction read the macro leads 1.0 to 2.6 ps below the global routes' figure,
-# so the aim sits above the plan's 50 ps.
+# On run R10 the final extraction read the macro leads 1.0 to 2.6 ps below the global routes' figure.
+# A delay buffer moves a lead by about 8 ps at FF, so a tolerance under 4 ps would not settle.
 set route_balance_passes 4
 set route_balance_percentile 50         ;# leaf group latency that the others are brought to
 set route_balance_tolerance 11          ;# ps, about half a BUFx2 at SS
-set route_macro_aim 53                  ;# ps at FF on global routes
+set route_delay_fallback 20             ;# ps at SS, a delay buffer's step before any is measured
+set route_late_margin 3                 ;# ps below the latest flop that counts as among the latest
+set route_macro_aim 50                  ;# ps at FF on global routes
 set route_macro_tolerance 4             ;# ps
 
 # REPORTS

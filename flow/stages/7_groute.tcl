@@ -43,27 +43,80 @@ report_clock_lengths $build_dir/7_groute_tree_estimate_[lindex $corners 0].spef 
 
 # CLOCK BALANCE ON GLOBAL ROUTES
 # Tree cells stay where they are while the new delay buffers are legalized.
+proc route_tree_change {script} {
+    global report_dir
+    global_route -start_incremental
+    # insert_buffer legalizes each new buffer, which fails with a floating-point exception until the
+    # placer has been set up in this session. The placement is legal, so nothing moves here.
+    detailed_placement
+    uplevel #0 $script
+    foreach inst [lindex [clock_tree_cells] 0] {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+
+    # insert_buffer can leave a delay buffer on a tree cell, which the locked legalization keeps.
+    # The delay buffers are legalized once more with every other cell locked.
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match route_delay* [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/7_groute_balance_congestion.rpt
+    foreach inst [lindex [clock_tree_cells] 0] {
+        $inst setPlacementStatus PLACED
+    }
+    estimate_parasitics -global_routing
+    read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
+}
+
 set target ""
 # The latencies are read before the incremental routing starts: read after it, on the first trial,
 # they came out 14 to 19 ps later than the same routes gave in a session of their own.
 for {set pass 1} {$pass <= $route_balance_passes} {incr pass} {
     set changes [balance_on_routes $pass target]
     if {![llength [concat {*}$changes]]} break
-    global_route -start_incremental
-    # insert_buffer legalizes each new buffer, which fails with a floating-point exception until the
-    # placer has been set up in this session. The placement is legal, so nothing moves here.
-    detailed_placement
-    apply_route_balance $changes
-    foreach inst [lindex [clock_tree_cells] 0] {
-        $inst setPlacementStatus LOCKED
+    route_tree_change [list apply_route_balance $changes]
+}
+
+# LATE DELAYS
+# No delay buffer of this stage may stay above a flop that ends among the latest.
+set late_corner [lindex $corners 0]
+for {set round 1} {$round <= 3} {incr round} {
+    set late [late_route_delays $late_corner $route_late_margin]
+    if {![llength $late]} break
+    set names {}
+    foreach entry $late {
+        lassign $entry name latency
+        puts [format "Route balance: %s is above a flop at %.1f ps, among the latest, and is removed" $name $latency]
+        lappend names $name
     }
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/7_groute_balance${pass}_congestion.rpt
-    foreach inst [lindex [clock_tree_cells] 0] {
-        $inst setPlacementStatus PLACED
-    }
-    estimate_parasitics -global_routing
-    read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc
+    route_tree_change [list apply_route_balance [list {} $names]]
+}
+set late [late_route_delays $late_corner $route_late_margin]
+set out [open $report_dir/7_groute_late_delays.txt w]
+puts $out "delay buffers of this stage above a flop within $route_late_margin ps of the latest at $late_corner: [llength $late]"
+foreach entry $late {
+    puts $out [format "  %s %.1f ps" {*}$entry]
+}
+close $out
+if {[llength $late]} {
+    error "[llength $late] delay buffers of the route balance stay above the latest flops, see $report_dir/7_groute_late_delays.txt"
+}
+
+# LEADS AFTER THE BALANCE
+foreach pair [macro_pair_leads [lindex $corners end]] {
+    lassign $pair buffer lead
+    puts [format "Route balance: %s %s lead %.1f ps at %s (aim %.1f)" [$buffer getName] \
+        [[$buffer getMaster] getName] $lead [lindex $corners end] $route_macro_aim]
 }
 report_clock_tree $report_dir/7_groute_balanced_clock.txt
 
@@ -118,6 +171,12 @@ global_connect
 write_guides $build_dir/7_groute.guide
 report_hold_cells $report_dir/7_groute_hold_cells.txt $hold_before $hold_cell_reach
 
+# PLACEMENT CHECK
+# Every cell must be legal here, the delay buffers and the fixed spares too.
+if {[catch {check_placement -verbose -report_file_name $report_dir/7_groute_placement.rpt} violations] || ($violations ne "" && $violations != 0)} {
+    error "placement check failed ($violations), see $report_dir/7_groute_placement.rpt"
+}
+
 save_stage 7_groute
 # The parasitics are written once a corner, and the global routes' wire model is one for both.
 estimate_parasitics -global_routing -spef_file $build_dir/7_groute.spef
@@ -128,8 +187,8 @@ file delete $build_dir/7_groute_[lindex $corners end].spef
 report_cells $report_dir/7_groute_cells.txt
 report_clock_tree $report_dir/7_groute_clock.txt
 report_clock_lengths $build_dir/7_groute_tree_estimate_[lindex $corners 0].spef $report_dir/7_groute_clock_lengths.txt
+report_stage_timing $report_dir/7_groute
 set far [report_clock_gates $report_dir/7_groute_gates.txt $cts_gate_load_limit $cts_gate_driver_limit]
 if {$far} {
     error "$far clock gates lie past their reach, see $report_dir/7_groute_gates.txt"
 }
-report_stage_timing $report_dir/7_groute
