@@ -1,0 +1,59 @@
+C10 to C15: the clock tree with spare cells in the base layers
+==============================================================
+
+The spare clusters and the metal revision ties changed the netlist (ABC maps the whole design again) and the placement, and the clock tree came out later and wider than R13's. We built the new base layers in a development folder (build S1, below) and judged the global route stage's balance on its trees. The figures are read from the stage's logs and clock reports (``7_groute_first_clock.txt`` before the balance, ``7_groute_balanced_clock.txt`` after it), at SS over the 5,136 ``clk_core`` flops. R13 is release 1.2's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 16 16 14
+
+   * - run
+     - tree and balance
+     - before balance (ps)
+     - after balance (ps)
+     - mean after (ps)
+   * - R13
+     - release 1.2, no spares, R13's balance
+     - 264.6 to 314.5
+     - 282.3 to 308.2 (25.9)
+     - 292.9
+   * - C13
+     - spares, the new balance (commit a215fc2)
+     - 270.1 to 326.3
+     - 281.7 to 314.7 (33.0)
+     - 297.0
+   * - C15
+     - C13's tree, R13's balance
+     - 270.1 to 326.3
+     - 281.7 to 322.1 (40.4)
+     - 296.9
+   * - C14
+     - the same netlist without spares, the new balance
+     - 262.2 to 338.2
+     - 275.6 to 338.3 (62.7)
+     - 325.4
+
+The new balance takes 7.4 ps off the spread of R13's on the same tree, at the same mean. Neither reaches R13's 25.9 ps on these trees, and the mean is 4 ps later than R13's, which would put the final insertion delay near 278 ps against the limit of 275 ps. A release from this tree would be worse than release 1.2 on both clock figures, so none was built.
+
+Cause
+-----
+
+The tree stage balances its leaves on an estimate (M5 wire on placement Steiner trees), and the global routes read the long leaf nets much later than that. On C13's tree the latest flops after the balance are two ungated register leaves in the north-west corner (``clkbuf_leaf_13_clk_core_regs`` with 30 flops and ``clkbuf_leaf_14_clk_core_regs`` with 21, at 310.8 to 314.7 ps). Both hang on a level-1 buffer at the block's centre (41.9, 53.9 um) through about 69 um of wire. They have no delay buffer above them to remove and no clock gate to move, so no move of the global route stage can make them earlier, and raising every other group to them would cost insertion delay. On R13 the same leaves were early (the dispatch queue's 259.4 ps plateau of release 1.2), which shows how far the routed latency of that wire moves with the placement.
+
+C14 tells the spares apart from the placement. Without spares the tree stage's estimate looked better (251.0 to 279.5 ps, mean 262.0, 298 delay buffers, against 260.3 to 307.7, mean 276.6, 547 delay buffers with spares), but its global routes read 45 ps later on average and spread by 76 ps. The spare clusters are not what makes the tree late. The tree stage's estimate of long clock nets is.
+
+Trials of the balance
+---------------------
+
+- C10: the balance judged by each group's earliest and latest flop, with the predicted latencies kept inside the current spread, the stage's delay buffers removed when they sit above the latest flops, and a last step that sizes each macro pair's clock buffer. The sizes move a lead by -8.9 (BUFx8), -1.7 (BUFx10), +3.2 (BUFx12f) and +5.3 ps (BUFx16f) from BUFx12 at FF, fine enough for 50 ± 3 ps. The repair after it stopped with EST-0104 (inconsistent parasitics) after ``replace_cell``.
+- C11: the same with the sizes swapped in the database. The repair stopped with EST-0104 again, so the sizing step was taken out. The leads are aimed at 50 ps with the delay buffers alone, whose step at FF (8 to 10 ps) is wider than ± 3 ps.
+- C12: a late clock gate with no delay buffer above it moves one tree level up. Three gates moved in the first pass. The lane's ``g_gate[1]`` data gate then lay 44.7 um from its new driver, past the gate reach check, and one endpoint read -120.2 ps of setup at SS after the repair.
+- C13: a gate moves only when its enable has the saved delay and 30 ps to spare and the new driver is within 30 um. Two gates moved (the writeback merge 4 and 5 high-half copies). Setup at SS +20.2 ps and hold at FF +10.0 ps after the repair (R13: +30.8 and +6.2), no delay buffer of the stage above the latest flops, the placement check clean, and the pair leads 55.3, 53.0, 44.4 and 46.4 ps at FF. Pairs 0 and 2 stay outside 50 ± 4 ps, because one more step would move them further from the aim.
+- C15: R13's balance on C13's tree, for comparison (table above).
+
+What was not tried
+------------------
+
+- A tree stage that feeds the far corners from a nearer tap, or that times its long leaf nets as the global routes do. This is the next step for the skew.
+- The macro buffer sizing inside the incremental routing session, where EST-0104 may not arise.
+- The trials ran in a development folder at 8 threads (C15 at 3), from stage databases built by this checkout's make; they are not release builds.
