@@ -212,10 +212,20 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set plain {}
 set loose {}
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
         lappend plain "[$inst getName] ($master_name)"
+    }
+    # A spare flop stays out of the chains with SE on its cluster's low tie.
+    if {[string match ${spare_prefix}_* [$inst getName]] && [regexp {^SDFH} $master_name]} {
+        incr spare_flops
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || ![string match ${spare_prefix}_c*_lo [$net getName]]} {
+            lappend loose "[$inst getName] ($master_name, a spare with SE not on its tie)"
+        }
+        continue
     }
     if {[regexp {^(SDFH|ICG)} $master_name]} {
         incr flops
@@ -235,7 +245,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {![llength $plain]}] scan_flops "[llength $plain] flops or latches without scan"
-verdict [expr {![llength $loose]}] scan_enable "$flops scan flops and clock gates, [llength $loose] with SE off scan_en"
+verdict [expr {![llength $loose]}] scan_enable "$flops scan flops and clock gates, [llength $loose] with SE off scan_en, $spare_flops spare flops with SE tied low"
 foreach miss [lrange [concat $plain $loose] 0 9] {
     puts "  $miss"
 }
