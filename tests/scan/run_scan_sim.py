@@ -17,6 +17,8 @@ INSTANCE_LINE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 SI_PIN = re.compile(r"\.SI\(([^()]*)\)")
 REPORT_LINE = re.compile(r"^(\d+)\s+(clk_core|clk_apb)\s+(\d+)\s")
 UNSCANNED_LINE = re.compile(r"^unscanned flops\s+(\d+)$")
+SPARE_LINE = re.compile(r"^spare flops, unscanned\s+(\d+)$")
+SPARE_FLOP_LINE = re.compile(r"^\s*SDFH\w+\s+\\?spare_c\d+_\w+\s*\(")
 
 
 def fail(message):
@@ -42,6 +44,7 @@ def read_lengths(report):
     lengths = {}
     clocks = {}
     unscanned = None
+    spares = None
     for line in report.read_text().splitlines():
         match = REPORT_LINE.match(line)
         if match:
@@ -51,15 +54,20 @@ def read_lengths(report):
         match = UNSCANNED_LINE.match(line)
         if match:
             unscanned = int(match.group(1))
+        match = SPARE_LINE.match(line)
+        if match:
+            spares = int(match.group(1))
     if unscanned is None:
         fail(f"{report} has no count of unscanned flops")
+    if spares is None:
+        fail(f"{report} has no count of spare flops")
     if sorted(lengths) != list(range(CHAINS)):
         fail(f"{report} lists chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
     for chain in range(CHAINS):
         want = "clk_core" if chain < 7 else "clk_apb"
         if clocks[chain] != want:
             fail(f"chain {chain} is on {clocks[chain]} in {report}, expected {want}")
-    return [lengths[chain] for chain in range(CHAINS)], unscanned
+    return [lengths[chain] for chain in range(CHAINS)], unscanned, spares
 
 
 def kit_modules(kit_dir):
@@ -148,7 +156,7 @@ def main():
         if not path.is_file():
             fail(f"missing {path}")
 
-    lengths, unscanned = read_lengths(args.report)
+    lengths, unscanned, spares = read_lengths(args.report)
     args.out.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
@@ -169,8 +177,13 @@ def main():
         if cut_instance is None:
             fail(f"--cut {args.cut} is past the {si_count} SI pins of the netlist")
         print(f"SI of {cut_instance} tied low (SI pin {args.cut} of {si_count})")
-    if si_count != sum(lengths) + unscanned:
-        fail(f"the netlist has {si_count} SI pins, the report {sum(lengths)} chained and {unscanned} unscanned flops")
+    # Spare flops stay out of the chains, so their SI pins are counted apart.
+    spare_flops = sum(1 for line in netlist.read_text().splitlines() if SPARE_FLOP_LINE.match(line))
+    if spare_flops != spares:
+        fail(f"the netlist has {spare_flops} spare flops, the report {spares}")
+    if si_count != sum(lengths) + unscanned + spares:
+        fail(f"the netlist has {si_count} SI pins, the report {sum(lengths)} chained, {unscanned} unscanned "
+             f"and {spares} spare flops")
     known = kit_modules(kit_dir) | {"fakeregfile_128x64", "leman_fpu"}
     missing = sorted(masters - known)
     if missing:
