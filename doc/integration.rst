@@ -205,6 +205,11 @@ Resets
 - A core reset alone leaves the APB registers, and an APB reset alone leaves the core running. What each reset does at the ports is given in the interface specification.
 - With ``scan_mode`` at 1 the synchronizers are bypassed and the pins act directly. The shift simulation holds both reset pins high.
 
+Identification
+--------------
+
+``ID`` (APB offset 0x000) reads 0x4C4D0100 in every release so far. From release 1.3 on, its bits 7 to 0 are the metal revision and its bits 15 to 8 the interface version, as the interface specification gives. Each revision bit comes from its own tie cell with a tie of the opposite value beside it, so a later metal-only change sets the revision without new base layers. Software should check bits 31 to 8 and report bits 7 to 0. Releases up to 1.2 have no revision ties and no spare cells.
+
 Port timing
 -----------
 

@@ -188,7 +188,7 @@ LVT is the base flavour for flops and clock buffers, RVT is used for recovery, a
 Scan
 ----
 
-Every flop becomes a mux-scan flop (``SDFHx*``) in the layout, and chains are stitched by location within one clock domain with at most 1,000 flops each. Chains 0 to 6 are in ``clk_core`` and chain 7 is in ``clk_apb``. In shift mode ``scan_en`` and ``scan_mode`` are 1, every clock gate passes its clock through its test enable and the reset synchronizers are bypassed. ``SDFHx1`` has only an inverted output, so the chains invert and the shift simulation allows for it. Until the chains are stitched, ``scan_out`` is tied low in the RTL.
+Every flop becomes a mux-scan flop (``SDFHx*``) in the layout, and chains are stitched by location within one clock domain with at most 1,000 flops each. Chains 0 to 6 are in ``clk_core`` and chain 7 is in ``clk_apb``. In shift mode ``scan_en`` and ``scan_mode`` are 1, every clock gate passes its clock through its test enable and the reset synchronizers are bypassed. ``SDFHx1`` has only an inverted output, so the chains invert and the shift simulation allows for it. Until the chains are stitched, ``scan_out`` is tied low in the RTL. The spare flops are left out of the chains (see Spare cells and metal revision).
 
 Floorplan
 ---------
@@ -221,6 +221,57 @@ Floorplan
 - North pins carry dispatch and completion in the middle half, with ``clk_core`` at the centre. South pins carry fill and read-out in four groups, group ``j`` under banks ``2j`` and ``2j+1``. West pins carry APB in the north half, east pins the scan ports. North and south pins are on M5, east and west pins on M4.
 - Power: M1 and M2 follow-pin rails, M5 and M6 straps, and an M8 and M9 mesh over the whole block whose M9 straps are the block's supply pins. Signals route on M2 to M7.
 - Clock: one tree from ``clk_core`` at the north centre, clock gates beside their registers, a non-default rule on the trunk. The macro clock pins hang on an earlier tap, so the macros are clocked ahead of the flops that drive them by enough to meet their 50 ps hold at FF without delay chains. The target skew at the flops is 30 ps and the insertion delay about 250 ps at SS.
+
+Spare cells and metal revision
+------------------------------
+
+The block is placed 2,048 times in the GPU, so a functional fix after the base layers are released must be made in metal and via masks only. We put spare cells and a metal revision field into the base layers for that. A fix of about 20 gates and 4 flops in one unit, in either clock domain, must find its cells within reach.
+
+Each cluster holds 16 LVT cells of masters that the block already uses, with its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - master
+     - count
+     - use in a fix
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - inversion, a mux select
+   * - ``BUFx2``, ``BUFx4f``
+     - 1, 1
+     - repeater, hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any small function
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - enables and clears
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - compares, parity
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one of the inverters
+   * - ``SDFHx1``
+     - 2
+     - state
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - every input of the cluster is tied to its TIELO, and the TIEHI is left open for the fix
+
+A cluster is 2.2 um2 in two rows of 4.5 um. Outputs are open, so a spare never switches.
+
+Placement follows two rules. A lattice of 47 clusters about 20 um apart, with two clusters down each macro channel, puts every standard-cell site within 15 um of a full cluster. Ten more clusters sit over the control logic, where fixes are likeliest: the dispatch queue and port dispatch, the scoreboard and completion, the sequencer and bank arbiter, the APB block, and the writeback strip. The FMA lane, which is regular datapath, gets only the lattice. The 57 clusters take 126.3 um2, about 2% of the standard-cell area and near the lower end of the 1.5 to 3% that is usual, because the reach rule sets the count and the lane is unlikely to need more than the lattice gives. Two clusters hold 28 gates and 4 flops, which covers the sized fix, and every unit except the lane has at least two full clusters within 15 um of its centroid. The APB block has five, so a fix in ``clk_apb`` has its own flops.
+
+The clusters are placed FIRM and dont_touch at the floorplan, before global placement, so that the placer, the clock tree and the repairs work around them. Fill goes only into empty sites. ``make`` runs the spare check (flow/spare_check.tcl) after every stage. It compares each spare and revision tie with the floorplan's table and fails on a spare that is missing, moved, reoriented or resized, on an input that is not tied straight to its own cluster's TIELO, on a spare that drives anything, and on any site farther than 15 um from a full cluster. ``make spares-faults`` shows it failing on copies with a spare removed, moved and rewired.
+
+A spare flop's clock pin is tied low in the base layers, so it costs no clock power, only leakage. In a fix, its clock pin is moved to the nearest leaf net of its domain (or to the output net of the unit's clock gate), its D pin to the new logic and its QN to the loads. A spare flop stays out of the scan chains, with SE and SI tied low. A fix can splice it into a chain by moving one SI connection, which changes the chain's length in the test patterns, or leave it unscanned and accept the loss of its few faults.
+
+The ``ID`` register's bits 7 to 0 are the metal revision. Each bit comes from its own TIELO (``u_apb.u_regs.g_revision[N].u_rev_lo``), with a TIEHI (``u_rev_hi``) placed beside it in one row next to the APB read-out. Both are instantiated in the RTL through ``leman_tie_low`` and ``leman_tie_high``, which synthesis keeps as cells, so the read-out logic cannot fold the constants. Setting a bit moves its net from the TIELO's output to the TIEHI's, an edit of M1 and vias only. The base layers read revision 0.
+
+The metal-only ECO stage (described in the note Metal-only ECO) applies a change file of connections on spare and tie cells to a final database, routes the touched nets, extracts, times and streams the GDS, and the result is judged by sign-off's ``frozen`` check against the base database.
 
 Sizes and margins
 -----------------
