@@ -263,7 +263,7 @@ Each cluster holds 16 LVT cells of masters that the block already uses, with its
 
 A cluster is 2.2 um2 in two rows of 4.5 um. Outputs are open, so a spare never switches.
 
-Placement follows two rules. A lattice of 47 clusters about 20 um apart, with two clusters down each macro channel, puts every standard-cell site within 15 um of a full cluster. Ten more clusters sit over the control logic, where fixes are likeliest: the dispatch queue and port dispatch, the scoreboard and completion, the sequencer and bank arbiter, the APB block, and the writeback strip. The FMA lane, which is regular datapath, gets only the lattice. The 57 clusters take 126.3 um2, about 2% of the standard-cell area and near the lower end of the 1.5 to 3% that is usual, because the reach rule sets the count and the lane is unlikely to need more than the lattice gives. Two clusters hold 28 gates and 4 flops, which covers the sized fix, and every unit except the lane has at least two full clusters within 15 um of its centroid. The APB block has five, so a fix in ``clk_apb`` has its own flops.
+Placement follows two rules. A lattice of 47 clusters about 20 um apart, with two clusters down each macro channel, puts every standard-cell site within 15 um of a full cluster. Ten more clusters sit over the control logic, where fixes are likeliest: the dispatch queue and port dispatch, the scoreboard and completion, the sequencer and bank arbiter, the APB block, and the writeback strip. The FMA lane, which is regular datapath, gets only the lattice. The 57 clusters take 126.3 um2, about 2% of the standard-cell area (1.95% on build S1) and near the lower end of the 1.5 to 3% that is usual, because the reach rule sets the count and the lane is unlikely to need more than the lattice gives. Two clusters hold 28 gates and 4 flops, which covers the sized fix, and on build S1's placement every unit except the lane has at least two full clusters within 15 um of its centroid. The APB block has five, so a fix in ``clk_apb`` has its own flops.
 
 The clusters are placed FIRM and dont_touch at the floorplan, before global placement, so that the placer, the clock tree and the repairs work around them. Fill goes only into empty sites. ``make`` runs the spare check (flow/spare_check.tcl) after every stage. It compares each spare and revision tie with the floorplan's table and fails on a spare that is missing, moved, reoriented or resized, on an input that is not tied straight to its own cluster's TIELO, on a spare that drives anything, and on any site farther than 15 um from a full cluster. ``make spares-faults`` shows it failing on copies with a spare removed, moved and rewired.
 
