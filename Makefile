@@ -60,8 +60,8 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash | $(LIBS)
 
 # FLOORPLAN
 $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ "FLOORPLAN SPARE_CELLS PINS POWER_GRID" $< flow/stages/2_floorplan.tcl flow/leman_fpu/floorplan.tcl \
-	    flow/leman_fpu/spares.tcl flow/leman_fpu/pins.tcl $(FLOW_LIB) $(SDC)
+	@$(STAMP) $@ "FLOORPLAN SPARE_CELLS POWER_GRID" $< flow/stages/2_floorplan.tcl flow/leman_fpu/floorplan.tcl \
+	    flow/leman_fpu/spares.tcl flow/leman_fpu/pins.tcl flow/leman_fpu/pin_table.tcl $(FLOW_LIB) $(SDC)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 	$(RUN_OPENROAD) flow/stages/2_floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || { tail -20 $(LOG_DIR)/2_floorplan.log; exit 1; }
@@ -80,7 +80,7 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.hash
 
 # PLACEMENT
 $(BUILD_DIR)/4_place.hash: $(BUILD_DIR)/3_scan.odb FORCE
-	@$(STAMP) $@ "SPARE_CELLS PINS PLACEMENT GLOBAL_ROUTE TIMING_REPAIR REPORTS" $< flow/stages/4_place.tcl flow/scan_stitch.tcl flow/leman_fpu/pins.tcl \
+	@$(STAMP) $@ "SPARE_CELLS PLACEMENT GLOBAL_ROUTE TIMING_REPAIR REPORTS" $< flow/stages/4_place.tcl flow/scan_stitch.tcl \
 	    flow/report_timing.tcl $(FLOW_LIB) $(SDC)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.hash

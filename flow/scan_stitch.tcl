@@ -232,53 +232,6 @@ dict for {chain flops} $scan_chains {
     }
 }
 
-# PORTS
-# place_pins leaves scan_in and scan_out in two clusters at the corners of the east edge, because
-# nothing is connected to them yet. Each is moved level with its own chain end, on an M4 track and
-# ten tracks clear of every other scan port. place_pin is given the pin centre inside the die,
-# because with -force_to_die_boundary it puts the pin outside. A second stitching leaves the pins
-# where they are, beside their port buffers.
-proc scan_pin_y {name} {
-    set box [[[ord::get_db_block] findBTerm $name] getBBox]
-    return [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set die [$scan_block getDieArea]
-set tracks [[$scan_block findTrackGrid [[$scan_block getTech] findLayer $pin_layer_ew]] getGridY]
-set track_origin [lindex $tracks 0]
-set track_step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-set pin_box [[$scan_block findBTerm {scan_in[0]}] getBBox]
-set pin_x [expr {[$die xMax] - [$pin_box dx] / 2.0}]
-set pin_size [list [microns [$pin_box dx]] [microns [$pin_box dy]]]
-set taken_y [list [scan_pin_y scan_en] [scan_pin_y scan_mode]]
-set pin_targets {}
-dict for {chain flops} $scan_chains {
-    if {$scan_group_by_clock} break
-    lappend pin_targets [list "scan_in\[$chain\]" [lindex [scan_centre [lindex $flops 0]] 1]]
-    lappend pin_targets [list "scan_out\[$chain\]" [lindex [scan_centre [lindex $flops end]] 1]]
-}
-foreach target [lsort -integer -index 1 $pin_targets] {
-    lassign $target name wanted
-    set track [expr {round(double($wanted - $track_origin) / $track_step)}]
-    for {set offset 0} {$offset < 4000} {incr offset} {
-        set y [expr {$track_origin + ($track + ($offset % 2 ? ($offset + 1) / 2 : -$offset / 2)) * $track_step}]
-        if {$y < [$die yMin] + 20 * $track_step || $y > [$die yMax] - 20 * $track_step} continue
-        set clear 1
-        foreach other $taken_y {
-            if {abs($y - $other) < 10 * $track_step} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} break
-    }
-    if {!$clear} {
-        error "no free track on the east edge for $name"
-    }
-    place_pin -pin_name $name -layer $pin_layer_ew -location [list [microns $pin_x] [microns $y]] -pin_size $pin_size
-    lappend taken_y $y
-}
-
 # STITCHING
 # Each scan_out gets a buffer beside its last flop, so that the port and its long wire stay off
 # the functional net of that flop.

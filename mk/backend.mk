@@ -17,7 +17,7 @@ gds: $(BUILD_DIR)/6_final.gds
 
 # CLOCK TREE
 $(BUILD_DIR)/6_cts.hash: $(BUILD_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ "SPARE_CELLS PINS PLACEMENT CORNERS CLOCK_TREE TIMING_REPAIR REPORTS" $< flow/stages/6_cts.tcl \
+	@$(STAMP) $@ "SPARE_CELLS PLACEMENT CORNERS CLOCK_TREE TIMING_REPAIR REPORTS" $< flow/stages/6_cts.tcl \
 	    flow/scan_stitch.tcl flow/leman_fpu/clock.tcl flow/report_timing.tcl $(FLOW_LIB) $(SDC)
 
 $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.hash | $(LIBS)

@@ -97,7 +97,6 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # PINS
 source $::env(DESIGN_DIR)/pins.tcl
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

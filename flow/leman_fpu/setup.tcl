@@ -65,10 +65,6 @@ set spare_sites {
 set revision_site {6 50.5}
 set spare_reach 15                      ;# um from any standard-cell site to a full cluster
 
-# PINS
-set pin_layer_ns M5
-set pin_layer_ew M4
-
 # POWER GRID
 set pdn_m5_pitch 5.4
 set pdn_m6_pitch 5.4

@@ -5,10 +5,7 @@ open_stage $build_dir/3_scan.odb func
 set_global_routing_layer_adjustment [join $signal_layers -] $groute_adjustment
 
 # GLOBAL PLACEMENT
-# A first pass without the pins lets them follow the placed logic within their edge regions.
-global_placement -skip_io -density $place_density -pad_left $place_pad -pad_right $place_pad
-source $::env(DESIGN_DIR)/pins.tcl
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
+# The pins are fixed at the floorplan, so one pass places the logic around them.
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
 source $::env(FLOW_DIR)/scan_stitch.tcl
