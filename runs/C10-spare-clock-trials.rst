@@ -1,4 +1,4 @@
-C10 to C15: the clock tree with spare cells in the base layers
+C10 to C17: the clock tree with spare cells in the base layers
 ==============================================================
 
 The spare clusters and the metal revision ties changed the netlist (ABC maps the whole design again) and the placement, and the clock tree came out later and wider than R13's. We built the new base layers in a development folder (build S1, below) and judged the global route stage's balance on its trees. The figures are read from the stage's logs and clock reports (``7_groute_first_clock.txt`` before the balance, ``7_groute_balanced_clock.txt`` after it), at SS over the 5,136 ``clk_core`` flops. R13 is release 1.2's build.
@@ -50,6 +50,16 @@ Trials of the balance
 - C12: a late clock gate with no delay buffer above it moves one tree level up. Three gates moved in the first pass. The lane's ``g_gate[1]`` data gate then lay 44.7 um from its new driver, past the gate reach check, and one endpoint read -120.2 ps of setup at SS after the repair.
 - C13: a gate moves only when its enable has the saved delay and 30 ps to spare and the new driver is within 30 um. Two gates moved (the writeback merge 4 and 5 high-half copies). Setup at SS +20.2 ps and hold at FF +10.0 ps after the repair (R13: +30.8 and +6.2), no delay buffer of the stage above the latest flops, the placement check clean, and the pair leads 55.3, 53.0, 44.4 and 46.4 ps at FF. Pairs 0 and 2 stay outside 50 ± 4 ps, because one more step would move them further from the aim.
 - C15: R13's balance on C13's tree, for comparison (table above).
+
+Trials with the pins fixed
+--------------------------
+
+After the pins were fixed at release 1.2's positions (679fd20), the placement changed again, and two more trees were judged at global route in development folders.
+
+- C16: the tree stage as before (early groups raised to the 90th percentile). The tree stage's estimate read 261.0 to 290.7 ps (mean 272.8), the first global routes 270.0 to 324.3 ps (mean 291.3), and the balance left 287.4 to 312.6 ps, a spread of 25.2 ps, below R13's 25.9 ps at the same stage. Its mean of 299.6 ps is 6.7 ps above R13's, which would put the final insertion delay near 281 ps against the limit of 275 ps. The leads were 51.9, 52.6, 47.7 and 54.8 ps at FF. The rule that no delay buffer of the stage stays above the latest flops removed 24 buffers.
+- C17: C16 with the tree stage raising early groups to the 75th percentile, to lower the mean. The tree stage's target fell from 273.9 to 268.4 ps and the first global routes read a mean of 287.3 ps, but the balance's first pass inserted 278 delay buffers and the incremental route of its second pass stopped with congestion (GRT-0116).
+
+C16 meets the skew at global route and misses the insertion delay, and C17 shows that lowering the whole tree costs more delay buffers than the global routes can take. The insertion delay is now the figure that holds the release.
 
 What was not tried
 ------------------
