@@ -72,5 +72,11 @@ CI from a clean clone
    * - be80118
      - 499 s
      - as on 0f9f4e1, with ``NUM_THREADS=4`` while R13 used the other cores (R13-build.rst)
+   * - 626cc0b
+     - failed
+     - ``flow/check_floorplan.tcl`` failed ``scan_enable`` on the 114 spare flops, whose SE is tied low (fixed in b123c42)
+   * - 06b6fcd
+     - 340 s
+     - as on be80118, with the spare clusters, the spare check after each stage and the fixed pins, on an otherwise idle machine
 
 Where ``lock`` read not applicable (f40a2d8), the checkout's own runs (``--only`` on 86d7832, ``--record`` and ``--release``) passed ``lock`` with the locked bench, cases and power probe in place. CI was not run again on the commits after be80118 up to 4d667b9, which change documents, views and an analysis script, none of them read by CI.
