@@ -77,6 +77,6 @@ CI from a clean clone
      - ``flow/check_floorplan.tcl`` failed ``scan_enable`` on the 114 spare flops, whose SE is tied low (fixed in b123c42)
    * - 06b6fcd
      - 340 s
-     - as on be80118, with the spare clusters, the spare check after each stage and the fixed pins, on an otherwise idle machine
+     - as on be80118 (``NUM_THREADS=4``), with the spare clusters, the spare check after each stage and the fixed pins
 
 Where ``lock`` read not applicable (f40a2d8), the checkout's own runs (``--only`` on 86d7832, ``--record`` and ``--release``) passed ``lock`` with the locked bench, cases and power probe in place. CI was not run again on the commits after be80118 up to 4d667b9, which change documents, views and an analysis script, none of them read by CI.
