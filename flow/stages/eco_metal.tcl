@@ -3,7 +3,7 @@ foreach name {ECO_BASE ECO_CHANGES ECO_OUT} {
         error "ECO: $name is not set"
     }
 }
-# The flow's helpers write into BUILD_DIR, so it is pointed at the ECO's own folder.
+# The flow's shared procedures write into BUILD_DIR, so it is pointed at the ECO's own folder.
 set ::env(BUILD_DIR) $::env(ECO_OUT)
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
