@@ -51,7 +51,7 @@ The stage reads ``ECO_BASE`` and writes into ``ECO_OUT`` only. It runs as follow
 - ``6_final.odb``, ``6_final.def`` and ``6_final.v`` (without taps and fill) are written, and then ``6_final.spef`` is extracted with the kit's rules.
 - Each mode (``func`` and ``shift``) is timed at SS and FF in a session of its own, because signoff's ``sdc.tcl`` does not allow a second mode's port delays in one session. The stage fails on a negative setup or hold slack, on a corner without timed paths, and on any slew or capacitance limit.
 
-Note that detailed routing makes a pass over the whole die, which takes most of the stage's time (about half an hour at 4 threads on release 1.2's database). With fill in place it first reports 130 to 200 markers, mostly on clock nets next to the supply rails, and it has cleared them in its fourth iteration on every database tried so far, by rewiring those nets. An ECO therefore changes more wires than its change file names, and the ``frozen`` check's figure ``nets_rerouted`` gives their number (63 for a three-net change on release 1.2's database).
+Note that detailed routing makes a pass over the whole die, which takes most of the stage's time (about half an hour at 4 threads on release 1.2's database). With fill in place it first reports 130 to 200 markers, mostly on clock nets next to the supply rails, and it cleared them in its fourth iteration on each of the three databases tried, by rewiring those nets. An ECO therefore changes more wires than its change file names, and the ``frozen`` check's figure ``nets_rerouted`` gives their number (63 for a three-net change on release 1.2's database).
 
 The stage's own timing is a guard, not sign-off. Its shift-mode slack comes from the project's shift SDC alone, and on the revision 1 trial it read up to 27 ps more setup slack and 10 ps more hold slack than sign-off's ``slack`` check, which stays the judge.
 
