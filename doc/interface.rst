@@ -3,7 +3,7 @@ Leman-FPU interface specification
 
 Leman-FPU executes FP64 fused multiply-add instructions for sixteen SIMD channels on one FMA lane. Thread control dispatches decoded operations over a 64-bit valid/ready port and receives a completion with exception flags for each one. The memory fabric writes the register file over a 256-bit fill port and reads registers back over a 256-bit read-out port. A small APB3 register block on its own clock gives control and status. This document specifies everything that can be seen at the ports and registers, and it is written to be verified from. The implementation is described in the Leman-FPU design plan.
 
-All core-side ports are sampled and driven on the rising edge of ``clk_core``. The APB ports use ``clk_apb``, which is asynchronous to ``clk_core``.
+All core-side ports are sampled and driven on the rising edge of ``clk_core``. The APB ports use ``clk_apb``, which is asynchronous to ``clk_core``. Both clocks run at their rated frequencies (850 and 100 MHz), and every rule below is given for those.
 
 Ports
 -----
@@ -189,7 +189,7 @@ On the read-out port the unit drives valid. Once ``rdout_valid`` is high, it sta
 
 Completion has no back-pressure. Thread control must take every ``cmpl_valid`` pulse.
 
-Outputs are defined in every cycle. While ``cmpl_valid`` is low, ``cmpl_tag`` and ``cmpl_flags`` are 0. While ``rdout_valid`` is low, ``rdout_data``, ``rdout_tag``, ``rdout_reg``, ``rdout_quad`` and ``rdout_last`` are 0. ``apb_prdata`` and ``apb_pslverr`` are 0 except while ``apb_pready`` is high.
+Outputs are defined in every cycle. While ``cmpl_valid`` is low, ``cmpl_tag`` and ``cmpl_flags`` are 0. While ``rdout_valid`` is low, ``rdout_data``, ``rdout_tag``, ``rdout_reg``, ``rdout_quad`` and ``rdout_last`` are 0. ``apb_prdata`` and ``apb_pslverr`` are 0 except while ``apb_pready`` is high. Every output is driven from a register.
 
 Registers and channels
 ----------------------
@@ -338,12 +338,12 @@ Register ``r`` of pair ``p`` sits in bank ``(r + p) mod 8`` at row ``16p + (r >>
 Throughput and latency
 ----------------------
 
-With conflict-free registers, independent operations and no fills or read-outs, the unit accepts and completes one SIMD16 operation every 16 cycles and one SIMD8 operation every 8 cycles. A masked channel keeps its cycle, so a partly masked stream runs at the same rate. An arithmetic operation that waits for nothing completes within 64 cycles of its dispatch transfer. A dependent operation issues once the registers that it reads have been written, so a chain of dependent SIMD16 operations may take more than 16 cycles each.
+With conflict-free registers, independent operations and no fills or read-outs, the unit accepts and completes one SIMD16 operation every 16 cycles and one SIMD8 operation every 8 cycles. These are the rates of one lane (``LANES`` = 1). At ``LANES`` = 2 the unit takes one SIMD16 operation every 8 cycles and one SIMD8 operation every 4. A masked channel keeps its cycle, so a partly masked stream runs at the same rate. An operation without an active channel, like a reserved one, uses no lane cycles, and a stream of them completes one operation every second cycle. An arithmetic operation that waits for nothing completes within 64 cycles of its dispatch transfer. A dependent operation issues once the registers that it reads have been written, so a chain of dependent SIMD16 operations may take more than 16 cycles each.
 
 Dispatch
 --------
 
-The unit holds up to four accepted operations in a queue and issues them in dispatch order, one at a time. ``disp_ready`` is low while the queue has no room for the operations already on their way into it, while the core domain is in reset or being released from it, and while ``CTRL.DISP_EN`` is 0.
+The unit holds up to four accepted operations in a queue and issues them in dispatch order, one at a time. A read-out that waits at issue is one of the four. ``disp_ready`` is low while the queue has no room for the operations already on their way into it, while the core domain is in reset or being released from it, and while ``CTRL.DISP_EN`` is 0, and high otherwise.
 
 An operation issues when none of the following holds, checked for each quad in which it has an active channel (for a read-out, each quad that it reads):
 
@@ -356,12 +356,12 @@ Write-pending is set for the destination pair (``dst`` and ``dst+1``) of an issu
 Completion
 ----------
 
-``cmpl_valid`` pulses once for every accepted operation, with its tag and flags. An arithmetic or reserved operation completes after its last register write. A read-out completes after its last beat has been taken. At most one completion is signalled per cycle, and completions wait in a queue when two are due together. Arithmetic operations complete in dispatch order among themselves. A read-out held by ``rdout_ready`` may complete after arithmetic operations dispatched behind it. Tags are not interpreted, and thread control may reuse a tag once its completion has been seen.
+``cmpl_valid`` pulses once for every accepted operation, with its tag and flags. An arithmetic or reserved operation completes after its last register write. A read-out completes after its last beat has been taken. At most one completion is signalled per cycle, and completions wait in a queue when two are due together. Arithmetic and reserved operations complete in dispatch order among themselves, and at least two cycles apart. A read-out held by ``rdout_ready`` may complete after arithmetic operations dispatched behind it. Tags are not interpreted, and thread control may reuse a tag once its completion has been seen.
 
 Fill
 ----
 
-A fill beat writes register ``fill_reg`` of the eight channels of quad ``fill_quad``: channel ``8 × fill_quad + k`` receives ``fill_data[32k+31:32k]``. ``fill_ready`` is low while the fill buffer or the fill port register is occupied, while the core domain is in reset or being released from it, and while ``CTRL.FILL_EN`` is 0. The port therefore takes at most one beat every three cycles. A beat waits in the buffer while its register and quad are write-pending or read-pending, and while an issued arithmetic operation that has an active channel in that quad is still reading the register's pair as a source. It then writes its four rows as the bank write ports come free from result writes. A beat that waits for nothing is written within 16 cycles of its transfer.
+A fill beat writes register ``fill_reg`` of the eight channels of quad ``fill_quad``: channel ``8 × fill_quad + k`` receives ``fill_data[32k+31:32k]``. ``fill_ready`` is low while the fill buffer or the fill port register is occupied, while the core domain is in reset or being released from it, and while ``CTRL.FILL_EN`` is 0, and high otherwise. The port therefore takes at most one beat every three cycles. A beat waits in the buffer while its register and quad are write-pending or read-pending, and while an issued arithmetic operation that has an active channel in that quad is still reading the register's pair as a source. It then writes its four rows as the bank write ports come free from result writes. A beat that waits for nothing is written within 16 cycles of its transfer.
 
 Read-out
 --------
@@ -420,7 +420,7 @@ Operations behave as if executed one after another in dispatch order, whatever r
 Reset
 -----
 
-Each reset pin is asynchronous and is synchronized inside its domain. A reset must be held low for at least 40 ns with both clocks running, so that the other domain always sees it.
+Each reset pin is asynchronous and is synchronized inside its domain. A reset must be held low for at least 40 ns with both clocks running, so that the other domain always sees it. ``clk_apb`` may be stopped while neither reset is applied. The core then keeps the enables that it last received, and an access resumes with the clock.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +460,7 @@ Each reset pin is asynchronous and is synchronized inside its domain. A reset mu
 APB registers
 -------------
 
-The block is an APB3 completer. ``apb_pready`` comes from a register. Accesses to ``ID``, ``CTRL``, ``STATUS`` and ``SCRATCH`` complete in the first access cycle. Accesses to ``INSTR_COUNT`` and ``FLAGS`` cross into the core domain and complete after a few wait states (at most 12 APB cycles). An address that is not listed completes with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Writes to read-only registers are ignored without an error.
+The block is an APB3 completer. Accesses to ``ID``, ``CTRL``, ``STATUS`` and ``SCRATCH`` complete in the first access cycle. Accesses to ``INSTR_COUNT`` and ``FLAGS`` cross into the core domain and complete after a few wait states (at most 12 APB cycles, counted from the setup phase). An address that is not listed completes with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Writes to read-only registers are ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +500,7 @@ The block is an APB3 completer. ``apb_pready`` comes from a register. Accesses t
      - ``FLAGS``
      - RW1C
      - 0x00000000 (core reset)
-     - bits 3 to 0: OR of every ``cmpl_flags`` since the last clear. Writing 1 to a bit clears it.
+     - bits 3 to 0: OR of every ``cmpl_flags`` since the last clear. Writing 1 to a bit clears it. Other bits read 0.
 
 ``ID`` is a constant of three fields.
 
@@ -523,7 +523,7 @@ The block is an APB3 completer. ``apb_pready`` comes from a register. Accesses t
 
 Each revision bit is driven by its own tie cell, with a tie of the opposite value beside it, so that a metal-only change can set the revision together with the fix that it carries. Software should compare the identifier and the interface version, and report the revision.
 
-``STATUS`` is sampled through synchronizers and lags the core by up to four APB cycles.
+``STATUS`` is sampled through synchronizers and lags the core by up to four APB cycles. In an access whose setup phase starts less than four APB cycles after ``rst_apb_n`` rises, ``STATUS`` may read 0.
 
 The APB side meets the core traffic in the following cases.
 
@@ -547,7 +547,7 @@ The APB side meets the core traffic in the following cases.
      - by the timing of the access, in the table below
      - ``test=apb`` (accesses inside a 300 ns reset, and 24 resets of 40 ns from 30 ns before to 147 ns after the start of an access), which fails unless at least six accesses fall in an error window
    * - an APB reset during an access
-     - The access is abandoned without a response. A write to ``FLAGS`` abandoned this way may or may not have cleared its bits.
+     - The requester ends its access when ``rst_apb_n`` falls. An access that completes at the first APB edge after the fall completes normally. Any other access is abandoned without a response, and a write to ``FLAGS`` abandoned this way may or may not have cleared its bits.
      - ``test=apb_reset`` (a read of ``INSTR_COUNT``), ``test=apb`` (a read of ``FLAGS``, and a write of 0xF to ``FLAGS`` abandoned two APB cycles into the access)
 
 An access to ``INSTR_COUNT`` or ``FLAGS`` is sorted against a core reset by its setup phase and its completion. Below, ``t_fall`` and ``t_rise`` are the times at which ``rst_core_n`` falls and rises, and ``L`` is three core cycles and four APB cycles, the time in which the APB side learns of a reset edge.
@@ -565,6 +565,8 @@ An access to ``INSTR_COUNT`` or ``FLAGS`` is sorted against a core reset by its 
    * - setup phase before ``t_fall`` + 3 core cycles, completion from ``t_fall`` to ``t_fall`` + ``L``
      - either the error or a normal response with the values from before the reset
    * - setup phase within ``L`` after ``t_rise``
+     - either the error or a normal response
+   * - setup phase within ``L`` after ``rst_apb_n`` rises, while ``rst_core_n`` is low
      - either the error or a normal response
    * - any other
      - a normal response
