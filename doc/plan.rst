@@ -162,7 +162,7 @@ The lane stages, the collectors, the writeback registers, the fill and read-out 
 
 A masked channel is a bubble that clocks no datapath register of the lane. The collector select moves only into a slot with an active channel, so the lane operands and the E0 decode hold their values through masked slots. The writeback's slot pipeline takes only slots that write, clear write-pending or complete an instruction, and the lane result is not zeroed in a masked slot, so the result bus into the merge registers holds as well. A row holds one channel pair, so a pair with one active channel is still read whole; what belongs to its masked channel alone is kept still. The crossbar's slot selects are registered per channel half at the macro read edge, from the grant and the channel mask, and a masked half's select is 0, so that half of the slot stays at zero and the collector registers of that half, which its clock gate does not open, see no change at their inputs. The read data path keeps one AND gate per bit and bank. In the writeback each merge register half takes a result word only when its own channel writes and a fill row only in a fill cycle, and its inputs are otherwise held at zero.
 
-We measure three operating points with the testbench's activity on the routed netlist at the typical corner. The register-file macros are counted at the specification's 4 mW each and are not part of the ratios.
+We measure three operating points with the testbench's activity on the routed netlist and its extracted parasitics, and judge the ratios at SS (0.63 V, 100 C), the corner of the implementation targets. The kit's cells leak about ten times more there than at TT, and leakage does not fall with activity, so SS is the harder corner for both ratios. ``make power`` reports the TT figures beside them without judging them. The register-file macros are counted at the specification's 4 mW each and are not part of the ratios.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,9 @@ We measure three operating points with the testbench's activity on the routed ne
      - the same stream and rate with eight random channels masked per instruction
      - at most 60% of full load
 
-The upper-half mask (0xFF00) and the alternate-channel mask (0xAAAA) are measured and recorded as well.
+The upper-half mask (0xFF00) and the alternate-channel mask (0xAAAA) are held to the partial-load target as well.
+
+Our other measurements of the targets follow the same rule. Clock skew and insertion delay (``make metrics``) are read at SS, and the macro clock lead at FF, where hold is judged. Throughput and the scan shift simulation do not depend on the corner.
 
 LVT is the base flavour for flops and clock buffers, RVT is used for recovery, and SLVT is kept to at most 25% of the cells.
 

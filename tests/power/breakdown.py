@@ -206,6 +206,7 @@ def main():
     parser.add_argument("--spef", type=Path, help="parasitics, else estimated or extracted as make power does")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--corner", choices=("SS", "TT"), default="SS", help="Liberty corner, as in make power")
     args = parser.parse_args()
     try:
         text = run(args)
@@ -225,7 +226,7 @@ def run(args):
             raise BreakdownError(f"missing {saif}")
         saifs.append(f"{name} {saif}")
     env = dict(os.environ, POWER_DB=str(args.db), POWER_SPEF=str(args.spef or ""), POWER_OUT=str(args.out),
-               POWER_SAIFS=" ".join(saifs))
+               POWER_CORNER=args.corner, POWER_SAIFS=" ".join(saifs))
     for name, value in (("FLOW_DIR", "flow"), ("DESIGN_DIR", "flow/leman_fpu"), ("CONSTRAINTS_DIR", "constraints")):
         env.setdefault(name, value)
     log = args.out / "breakdown.log"
@@ -266,7 +267,7 @@ def run(args):
     # The cells must add up to the figure that make power reported from the same SAIF file, or the
     # breakdown was run on another database, netlist or parasitics than that run.
     for name in RUNS:
-        report = args.power_dir / f"{name}.power.json"
+        report = args.power_dir / args.corner.lower() / f"{name}.power.json"
         if not report.is_file():
             raise BreakdownError(f"missing {report}")
         figures = json.loads(report.read_text())
@@ -279,7 +280,7 @@ def run(args):
             raise BreakdownError(f"{name}: the cells add up to {summed * 1e3:.3f} mW, but make power reported "
                                  f"{reported * 1e3:.3f} mW from the same SAIF file")
 
-    lines = [f"Standard-cell power by unit, mW, from the SAIF files of {args.power_dir}",
+    lines = [f"Standard-cell power by unit, mW, at {args.corner}, from the SAIF files of {args.power_dir}",
              f"database {args.db}, netlist {args.netlist}, parasitics {args.spef or 'as make power'}",
              f"lane front end: {front} cells (E0 registers and their lane fan-in)", ""]
     head = f"{'unit':<26}{'cells':>7}" + "".join(f"{LABELS[name]:>13}" for name in RUNS) + f"{'alt-upper':>11}"

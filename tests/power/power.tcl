@@ -1,23 +1,28 @@
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(DESIGN_DIR)/setup.tcl
 set out_dir $::env(POWER_OUT)
+file mkdir $out_dir
 
 # DESIGN
 read_db $::env(POWER_DB)
 set block [ord::get_db_block]
 
-# TYPICAL LIBERTY
+# LIBERTY
 # Every flavour is read, since timing repair may have placed any of them.
+set corner $::env(POWER_CORNER)
+set liberty_files 0
 foreach flavour $vt_flavours {
     set vt [lindex $flavour 0]
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set found [glob -nocomplain $platform_lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+        set found [glob -nocomplain $platform_lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
         if {[llength $found] != 1} {
-            error "expected one TT Liberty file of $group $vt, found [llength $found]"
+            error "expected one $corner Liberty file of $group $vt, found [llength $found]"
         }
         read_liberty [lindex $found 0]
+        incr liberty_files
     }
 }
+puts "POWER liberty $corner $liberty_files files"
 read_liberty $macro_lib
 
 read_sdc $::env(CONSTRAINTS_DIR)/leman_fpu_func.sdc

@@ -22,6 +22,7 @@ RUNS = {
     "partial_upper": "stream",
     "partial_alt": "stream",
 }
+CORNERS = ("SS", "TT")      # the statement's corner, judged, then the typical one, recorded
 IDLE_LIMIT = 15.0           # percent of full load
 PARTIAL_LIMIT = 60.0        # percent of full load, with half the channels masked: random, upper-half and alternate masks
 MACRO_MW = 4.0              # per register-file macro, from the specification
@@ -236,59 +237,74 @@ def measure(args, build_dir, threads, say):
             f"{pins} pins{label}")
 
     # POWER
-    env = dict(os.environ, POWER_DB=str(database), POWER_SPEF=str(spef or ""), POWER_OUT=str(args.out),
-               POWER_SAIFS=" ".join(f"{name} {saif}" for name, saif, _ in saifs))
-    for name, value in (("FLOW_DIR", "flow"), ("DESIGN_DIR", "flow/leman_fpu"), ("CONSTRAINTS_DIR", "constraints")):
-        env.setdefault(name, value)
-    log = args.out / "power.log"
-    code, seconds = run([openroad, "-exit", "-no_init", "-no_splash", "-threads", str(threads),
-                         str(TESTS / "power.tcl")], log, env=env)
-    text = log.read_text()
-    if code:
-        raise CheckError(f"OpenROAD failed, see {log}")
-    for line in text.splitlines():
+    # One OpenROAD run per corner, side by side, on the same activity.
+    def corner_power(corner):
+        out = args.out / corner.lower()
+        env = dict(os.environ, POWER_DB=str(database), POWER_SPEF=str(spef or ""), POWER_OUT=str(out),
+                   POWER_CORNER=corner, POWER_SAIFS=" ".join(f"{name} {saif}" for name, saif, _ in saifs))
+        for name, value in (("FLOW_DIR", "flow"), ("DESIGN_DIR", "flow/leman_fpu"), ("CONSTRAINTS_DIR", "constraints")):
+            env.setdefault(name, value)
+        out.mkdir(parents=True, exist_ok=True)
+        log = out / "power.log"
+        code, _ = run([openroad, "-exit", "-no_init", "-no_splash", "-threads", str(max(1, threads // len(CORNERS))),
+                       str(TESTS / "power.tcl")], log, env=env)
+        if code:
+            raise CheckError(f"OpenROAD failed at {corner}, see {log}")
+        return out, log.read_text()
+
+    with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
+        results = dict(zip(CORNERS, pool.map(corner_power, CORNERS)))
+    for corner, (out, text) in results.items():
+        if f"POWER liberty {corner}" not in text:
+            raise CheckError(f"no {corner} Liberty reported in {out / 'power.log'}")
+        if "POWER parasitics placement" in text and final:
+            raise CheckError("the final database has no routing to extract")
+    for line in results[CORNERS[0]][1].splitlines():
         if line.startswith("POWER clocks") or line.startswith("POWER parasitics"):
             say(f"{line[6:].split()[0]:<13} {' '.join(line[6:].split()[1:])}")
-    if "POWER parasitics placement" in text and final:
-        raise CheckError("the final database has no routing to extract")
 
-    cells = {}
-    for name, saif, pins in saifs:
-        annotation = (args.out / f"{name}.annotation.txt").read_text()
-        annotated = re.search(r"^saif\s+(\d+)", annotation, re.M)
-        unannotated = re.search(r"^unannotated\s+(\d+)", annotation, re.M)
-        if not annotated or not unannotated:
-            raise CheckError(f"no annotation counts in {args.out / f'{name}.annotation.txt'}")
-        annotated = int(annotated.group(1))
-        total_pins = annotated + int(unannotated.group(1))
-        if annotated != pins:
-            raise CheckError(f"{name}: {pins} pins in the SAIF, {annotated} annotated")
-        if 100.0 * annotated / total_pins < ANNOTATED_SHARE:
-            raise CheckError(f"{name}: only {annotated} of {total_pins} pins annotated")
-        report = json.loads((args.out / f"{name}.power.json").read_text())
-        cells[name] = design_power(report)
-        if cells[name]["total"] <= 0.0:
-            raise CheckError(f"{name}: no standard-cell power reported")
+    cells = {corner: {} for corner in CORNERS}
+    for corner, (out, _) in results.items():
+        for name, saif, pins in saifs:
+            annotation = (out / f"{name}.annotation.txt").read_text()
+            annotated = re.search(r"^saif\s+(\d+)", annotation, re.M)
+            unannotated = re.search(r"^unannotated\s+(\d+)", annotation, re.M)
+            if not annotated or not unannotated:
+                raise CheckError(f"no annotation counts in {out / f'{name}.annotation.txt'}")
+            annotated = int(annotated.group(1))
+            total_pins = annotated + int(unannotated.group(1))
+            if annotated != pins:
+                raise CheckError(f"{corner} {name}: {pins} pins in the SAIF, {annotated} annotated")
+            if 100.0 * annotated / total_pins < ANNOTATED_SHARE:
+                raise CheckError(f"{corner} {name}: only {annotated} of {total_pins} pins annotated")
+            report = json.loads((out / f"{name}.power.json").read_text())
+            cells[corner][name] = design_power(report)
+            if cells[corner][name]["total"] <= 0.0:
+                raise CheckError(f"{corner} {name}: no standard-cell power reported")
     say(f"annotation    {annotated} of {total_pins} pins from the SAIF files")
+    say(f"macros        {macros} x {MACRO_MW:.0f} mW = {macros * MACRO_MW:.0f} mW, outside the ratios")
 
     # FIGURES
-    for name, label in (("workload", "full load"), ("idle", "idle"), ("partial", "partial load"),
-                        ("partial_upper", "upper half"), ("partial_alt", "alternate")):
-        power = cells[name]
-        say(f"{label:<13} {power['total'] * 1e3:7.3f} mW in standard cells (internal {power['internal'] * 1e3:.3f}, "
-            f"switching {power['switching'] * 1e3:.3f}, leakage {power['leakage'] * 1e3:.3f} mW)")
-    say(f"macros        {macros} x {MACRO_MW:.0f} mW = {macros * MACRO_MW:.0f} mW, outside the ratios")
+    # Only the statement's corner is judged. The typical figures are kept beside it.
     verdict = True
-    for name, label, limit in (("idle", "idle/full", IDLE_LIMIT), ("partial", "partial/full", PARTIAL_LIMIT),
-                               ("partial_upper", "upper/full", PARTIAL_LIMIT),
-                               ("partial_alt", "alternate/full", PARTIAL_LIMIT)):
-        ratio = 100.0 * cells[name]["total"] / cells["workload"]["total"]
-        if limit is None:
-            say(f"{label:<13} {ratio:.1f}% (recorded, no limit)")
-            continue
-        passed = ratio <= limit
-        verdict = verdict and passed
-        say(f"{label:<13} {ratio:.1f}% (limit {limit:.0f}%) {'PASS' if passed else 'FAIL'}")
+    for corner in CORNERS:
+        judged = corner == CORNERS[0]
+        say(f"corner        {corner}, {'judged' if judged else 'typical, recorded only'}")
+        for name, label in (("workload", "full load"), ("idle", "idle"), ("partial", "partial load"),
+                            ("partial_upper", "upper half"), ("partial_alt", "alternate")):
+            power = cells[corner][name]
+            say(f"{label:<13} {power['total'] * 1e3:7.3f} mW in standard cells (internal {power['internal'] * 1e3:.3f}, "
+                f"switching {power['switching'] * 1e3:.3f}, leakage {power['leakage'] * 1e3:.3f} mW)")
+        for name, label, limit in (("idle", "idle/full", IDLE_LIMIT), ("partial", "partial/full", PARTIAL_LIMIT),
+                                   ("partial_upper", "upper/full", PARTIAL_LIMIT),
+                                   ("partial_alt", "alternate/full", PARTIAL_LIMIT)):
+            ratio = 100.0 * cells[corner][name]["total"] / cells[corner]["workload"]["total"]
+            if not judged:
+                say(f"{label:<13} {ratio:.1f}% ({corner}, not judged)")
+                continue
+            passed = ratio <= limit
+            verdict = verdict and passed
+            say(f"{label:<13} {ratio:.1f}% (limit {limit:.0f}% at {corner}) {'PASS' if passed else 'FAIL'}")
     say("PASS power" if verdict else "FAIL power")
     return verdict
 
