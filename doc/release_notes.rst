@@ -50,19 +50,19 @@ What changed:
      - 17.662 mW
      - 17.638 mW
      - 17.518 mW
-   * - alternate masks (``partial_alt``)
+   * - alternate masks (``partial_alt``) at TT
      - 10.284 mW, 58.2%
      - 10.233 mW, 58.0%
      - 10.592 mW, 60.5% (missed)
-   * - random half masks (``partial``)
+   * - random half masks (``partial``) at TT
      - 10.193 mW, 57.7%
      - 10.143 mW, 57.5%
      - 10.304 mW, 58.8%
-   * - upper half (``partial_upper``)
+   * - upper half (``partial_upper``) at TT
      - 10.044 mW, 56.9%
      - 9.998 mW, 56.7%
      - 9.947 mW, 56.8%
-   * - idle
+   * - idle at TT
      - 1.913 mW, 10.8%
      - 1.859 mW, 10.5%
      - 1.860 mW, 10.6%
@@ -95,7 +95,7 @@ What changed:
      - 1.96 ps
      - 1.24 ps
 
-The power figures are ``make power``'s on each release's final database, the timing and drop figures sign-off's, and the clock skew, insertion delay and lead ``make metrics``'s.
+The power figures are ``make power``'s on each release's final database, at TT, the only corner that it read before commit d2ff222. The idle and partial-load targets are set at SS, and no release database has been measured there, since the databases of releases 1.0 to 1.2 are no longer on the build machine (runs/P4-power-corner.rst has the SS figures of build R15). The timing and drop figures are sign-off's, and the clock skew, insertion delay and lead ``make metrics``'s.
 
 Release 1.2 keeps the RTL of 86d7832. The locked bench, coverage and mutants pass in both sign-off runs and in CI, with the same surviving mutants as release 1.0 (22, 97 and 106), and ``make proofs`` covers all three. ``make probes`` checks the two fixed architecture properties in every run of the testbench, and all 12 runs pass. Sign-off's bench may not reach inside the design, so its runs print that these monitors did not run. The sign-off ``rtl`` check passes on R13 with 5,241 of 5,246 registers proved and the rest on random cycles. Its fault on merged registers was checked again for this release. tests/tool/rtl_merge, a correct 40-line design whose registers synthesis merges, still gets ``enable[0]``, ``enable[1]`` and ``enable[3]`` reported as different with signoff 1.6d, while all 36 outputs are proved equal. The block has had no such registers since commit cf04fc0.
 
@@ -139,13 +139,13 @@ What changed:
    * - full load, standard cells at TT
      - 17.638 mW
      - 17.518 mW
-   * - alternate masks (``partial_alt``)
+   * - alternate masks (``partial_alt``) at TT
      - 10.233 mW, 58.0%
      - 10.592 mW, 60.5% (missed)
-   * - random half masks (``partial``)
+   * - random half masks (``partial``) at TT
      - 10.143 mW, 57.5%
      - 10.304 mW, 58.8%
-   * - upper half (``partial_upper``)
+   * - upper half (``partial_upper``) at TT
      - 9.998 mW, 56.7%
      - 9.947 mW, 56.8%
    * - idle
@@ -188,7 +188,7 @@ What changed:
      - 1.96 ps
      - 1.24 ps
 
-The power figures are ``make power``'s on each release's final database, the timing and drop figures sign-off's, and the clock skew, insertion delay and lead ``make metrics``'s.
+The power figures are ``make power``'s on each release's final database, at TT, the timing and drop figures sign-off's, and the clock skew, insertion delay and lead ``make metrics``'s.
 
 Known limits of release 1.1:
 

@@ -44,6 +44,7 @@ Builds for release 1.3
 
 - S1 built the base layers with spare cells stage by stage in a development folder (S1-spare-build.rst).
 - R14 is ``make signoff`` from an empty build folder at 8 threads on 52b5bd4, one make invocation, 04:51 to 06:54 (2 hours 3 minutes to the end of the sign-off run), with release 1.2's build folder moved aside. Three earlier starts on bc5dbeb, 7225b53 and 1033c2e were stopped in the tree and global route stages. Its sign-off run failed only ``rebuilt`` and ``record``, and its pair 0 lead of 31.3 ps keeps it from release (R14-build.rst).
+- R15 is ``make signoff`` from an empty build folder at 8 threads on 3d875e1's stage inputs, on a new machine with no earlier build folder, started at 18:21. It reached the finish stage at 21:15 with R14's figures, and the session ended during its third ECO round, before views, build record and sign-off (R15-build.rst).
 
 Release 1.2's builds
 --------------------

@@ -382,5 +382,16 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router violations; sign-off DRC and LVS pass
      - 13,843
      - 44,386 final (1,042 of them spares and revision ties)
+   * - R15
+     - 3d875e1's stage inputs, ``make signoff`` from an empty build folder
+     - 1
+     - final after two of three ECO rounds; stopped by the end of the session in round 3
+     - +36.1 placement, +33.6 global route, +31.0 routed, +31.8 after ECO round 2
+     - 0, 0
+     - −1.8 FF routed, +6.1 FF after ECO round 2
+     - 0
+     - 0 router violations; no sign-off run
+     - 13,843
+     - 44,386 after ECO round 2
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst, P3a and P3 in P3-alternate-mask.rst, R10 in R10-release.rst, C1 to C7 in C-clock-trials.rst, R11 in R11-build.rst, R12 in R12-build.rst, R13 in R13-build.rst (its router checker markers in R13-markers.rst), C9 in C9-delay-removal.rst, C10 to C38 in C10-spare-clock-trials.rst, S1 in S1-spare-build.rst and R14 in R14-build.rst. The release builds, their times and the CI runs from clean clones are listed in history.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst, P3a and P3 in P3-alternate-mask.rst, R10 in R10-release.rst, C1 to C7 in C-clock-trials.rst, R11 in R11-build.rst, R12 in R12-build.rst, R13 in R13-build.rst (its router checker markers in R13-markers.rst), C9 in C9-delay-removal.rst, C10 to C38 in C10-spare-clock-trials.rst, S1 in S1-spare-build.rst, R14 in R14-build.rst and R15 in R15-build.rst, and the power measurement at SS (P4) in P4-power-corner.rst. The release builds, their times and the CI runs from clean clones are listed in history.rst.
