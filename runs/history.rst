@@ -91,6 +91,9 @@ CI from a clean clone
    * - d0073ea
      - 389 s
      - as on 52b5bd4, after the ECO stage's lead trim and its setting in setup.tcl
+   * - 9ddca28
+     - 769 s
+     - as on d0073ea, on a new machine, with ``NUM_THREADS=4`` beside build R15's third ECO round at 8 threads, lock 3 of 3; the commits since d0073ea change the power script, documents and run records
 
 CI was not run on the commits between 06b6fcd and 52b5bd4. They change documents and add the metal-only ECO stage, whose mk/eco_metal.mk make reads on every run; nothing in ``make ci`` calls it.
 
