@@ -183,7 +183,7 @@ We measure three operating points with the testbench's activity on the routed ne
 
 The upper-half mask (0xFF00) and the alternate-channel mask (0xAAAA) are held to the partial-load target as well.
 
-Our other measurements of the targets follow the same rule. Clock skew and insertion delay (``make metrics``) are read at SS, and the macro clock lead at FF, where hold is judged. Throughput and the scan shift simulation do not depend on the corner.
+Our other measurements of the targets follow the same rule. Clock skew and insertion delay (``make metrics``) are read at SS, and the macro clock lead at FF, where hold is judged. Sign-off's power and static drop are set to SS in its configuration. Throughput and the scan shift simulation do not depend on the corner.
 
 LVT is the base flavour for flops and clock buffers, RVT is used for recovery, and SLVT is kept to at most 25% of the cells.
 
@@ -322,7 +322,7 @@ Size driver. One lane is planned. Both values of ``LANES`` are synthesized and p
 
 Throughput. At one lane a SIMD16 instruction takes 16 cycles, so at 850 MHz the unit delivers 850 million FMA results per second with conflict-free registers.
 
-IR drop. The static drop limit is 3% per rail, or 21 mV of 0.7 V at the typical corner where it is judged. Sign-off counts each macro at 8.7 mW (the specification's 4 mW and its own Liberty power), 70 mW for the row against about 9 mW for all the cells, so the macros' supply path sets the grid. One macro draws 12.5 mA, and with the cells' share of the drop small, the path from its M4 pins to the M9 block pins may have about 1.7 ohm at most. The grid is designed for that:
+IR drop. The static drop limit is 3% per rail. Sign-off judges it at SS, the corner of the implementation targets, where it is 18.9 mV of 0.63 V. It counts each macro at 8.7 mW (the specification's 4 mW and its own Liberty power, one view for every corner), 70 mW for the row against about 7.5 mW for all the cells at SS, so the macros' supply path sets the grid. The macros' power does not fall with the supply, so one macro draws 13.8 mA at SS against 12.4 mA at TT, and the same grid drops 23% more of its supply there, (0.7/0.63) squared. With the cells' share of the drop small, the path from a macro's M4 pins to the M9 block pins may have about 1.4 ohm at most. The grid is designed for that:
 
 - Each layer connects only to its neighbours, so no stacked via crosses a strap of the other net. In run R2 the M5 to M8 stacks of VSS crossed the VDD straps on M6, were dropped, and left the whole of VSS below M8 unconnected. The same stacks left 1.6 um wide landing pads on M6, which broke the M6 maximum width.
 - Over each macro its own grid adds a VDD and VSS pair of M5 straps every 1.08 um. With 43 supply stripes on M4, that is about 300 V4 cuts a net, or 0.04 ohm, against about 65 cuts with the core straps alone.

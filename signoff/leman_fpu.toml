@@ -6,6 +6,10 @@ synth = "build/flow/1/1_synth.v"
 odb = "build/flow/1/6_final.odb"
 gds = "build/flow/1/6_final.gds"
 
+# Power and static drop at the corner of the implementation targets
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/leman_fpu_func.sdc"]
