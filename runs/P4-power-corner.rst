@@ -1,9 +1,9 @@
 Power ratios at SS (P4)
 =======================
 
-The statement of work sets the idle and partial-load ratios among the implementation targets at SS (0.63 V, 100 C), and ``make power`` had judged them at TT. Since commit d2ff222 it reads the kit's SS Liberty for the judged figures and runs TT beside it on the same SAIF files. We measured both corners on three databases of build R15 (``make signoff`` from an empty build folder on 3d875e1's stage inputs), each with the testbench's own activity.
+The statement of work sets the idle and partial-load ratios among the implementation targets at SS (0.63 V, 100 C), and ``make power`` had judged them at TT. Since commit d2ff222 it reads the kit's SS Liberty for the judged figures and runs TT beside it on the same SAIF files. We measured release 1.2 and build R15 (``make signoff`` from an empty build folder on 3d875e1's stage inputs, meant for release 1.3), each with the testbench's own activity.
 
-Release 1.2's database (R13) is no longer on the build machine, so no release has been measured at SS. R15 is the build meant for release 1.3.
+Release 1.2's own database (R13) is no longer on the build machine, so the release was built again from its commit 4d667b9 as run R16 (R16-build.rst). Its stage stamps and stage figures equal R13's, and at TT its ratios equal R13's to 0.1 point.
 
 Figures
 -------
@@ -13,52 +13,59 @@ Figures
    :widths: 28 18 18 18 18
 
    * - ratio of full load
-     - SS, R15 tree stage (placement estimates)
-     - SS, R15 detailed routes (before the ECO rounds)
-     - SS, R15 after ECO round 2
-     - TT, R15 after ECO round 2
+     - SS, release 1.2 (R16 after the finish stage)
+     - TT, the same database
+     - SS, R15 final
+     - SS, R15 detailed routes
    * - idle (limit 15%)
-     - 14.9%
-     - 14.3%
+     - 14.2%
+     - 10.8%
      - 14.4%
-     - 11.1%
+     - 14.3%
    * - random half masks (limit 60%)
-     - 59.4%
+     - 59.0%
+     - 57.7%
+     - 59.2%
      - 59.1%
-     - 59.1%
-     - 57.8%
    * - upper half, 0xFF00 (limit 60%)
-     - 58.6%
-     - 58.3%
-     - 58.3%
+     - 58.2%
      - 56.9%
+     - 58.3%
+     - 58.3%
    * - alternate, 0xAAAA (limit 60%)
-     - 59.9%
+     - 59.6%
+     - 58.2%
      - 59.7%
      - 59.7%
-     - 58.4%
    * - full load, standard cells
-     - 14.207 mW
+     - 14.604 mW
+     - 17.676 mW
+     - 14.469 mW
      - 14.472 mW
-     - 14.467 mW
-     - 17.516 mW
 
-Both ratios meet their limits at SS on every database measured, with less margin than at TT. The round 2 database is a copy of the final files taken when ECO round 3 began. Round 3 then resized two macro clock buffers, so the final database of R15 differs from it in two cells and the nets that were routed again. R15's make invocation was stopped by the end of the session before its sign-off run, so the final database has not been measured.
+R13's final database, as released, read 10.8%, 57.7%, 56.9% and 58.2% of 17.662 mW at TT. R15's tree-stage database, on placement estimates, read 14.9%, 59.4%, 58.6% and 59.9% at SS, and a copy of its files after ECO round 2 read within 0.1 point of its final database.
 
-From ``make power``'s report on the round 2 copy (tests/power/run_power.py with its database, netlist and SPEF named):
+Both ratios meet their limits at SS on every database measured, with less margin than at TT: on release 1.2, 0.8 points for idle and 0.4 points for the alternate mask. The R16 figures are from a copy of the final files taken when the finish stage had ended and the first ECO round began, since the ECO rounds route the whole die again and had not ended when this record was written. On R13 the second ECO round changed one cell, and the first round's log was overwritten (R13-build.rst).
+
+From ``make power``'s report on that copy (tests/power/run_power.py of d2ff222 with the database, netlist and SPEF named):
 
 ::
 
     corner        SS, judged
-    full load      14.467 mW in standard cells (internal 7.875, switching 6.146, leakage 0.446 mW)
-    idle            2.084 mW in standard cells (internal 0.985, switching 0.545, leakage 0.554 mW)
-    alternate       8.637 mW in standard cells (internal 4.675, switching 3.507, leakage 0.455 mW)
-    idle/full     14.4% (limit 15% at SS) PASS
-    partial/full  59.1% (limit 60% at SS) PASS
-    upper/full    58.3% (limit 60% at SS) PASS
-    alternate/full 59.7% (limit 60% at SS) PASS
+    full load      14.604 mW in standard cells (internal 8.043, switching 6.109, leakage 0.452 mW)
+    idle            2.073 mW in standard cells (internal 0.974, switching 0.535, leakage 0.563 mW)
+    partial load    8.623 mW in standard cells (internal 4.719, switching 3.441, leakage 0.462 mW)
+    upper half      8.505 mW in standard cells (internal 4.642, switching 3.397, leakage 0.466 mW)
+    alternate       8.697 mW in standard cells (internal 4.757, switching 3.477, leakage 0.463 mW)
+    idle/full     14.2% (limit 15% at SS) PASS
+    partial/full  59.0% (limit 60% at SS) PASS
+    upper/full    58.2% (limit 60% at SS) PASS
+    alternate/full 59.6% (limit 60% at SS) PASS
+    corner        TT, typical, recorded only
+    full load      17.676 mW in standard cells (internal 9.750, switching 7.879, leakage 0.047 mW)
+    PASS power
 
-The same run with ``--toggle-all idle``, which replaces the idle activity by every pin toggling each cycle, failed as it should, with the SS ratio judged and the TT ratio only reported:
+On R15 after ECO round 2, the run with ``--toggle-all idle``, which replaces the idle activity by every pin toggling each cycle, failed as it should, with the SS ratio judged and the TT ratio only reported:
 
 ::
 
@@ -69,14 +76,16 @@ The same run with ``--toggle-all idle``, which replaces the idle activity by eve
 Cause
 -----
 
-The dynamic parts of the ratios are the same at both corners. After ECO round 2 the alternate mask's internal and switching power is 58.4% of full load's at SS and 58.3% at TT, and idle's is 10.9% and 10.8%. Leakage is what moves the ratios. It is 0.046 mW at TT and 0.446 mW at SS, about 3% of full load, and it does not fall with activity (idle leaks 0.554 mW in its own logic states, more than full load). So leakage adds about 1.3 points to the partial ratios and 3.5 points to idle at SS.
+The dynamic parts of the ratios are the same at both corners. On R16 the alternate mask's internal and switching power is 58.2% of full load's at SS and 58.1% at TT, and idle's is 10.7% and 10.5%. Leakage is what moves the ratios. It is 0.047 mW at TT and 0.452 mW at SS, about 3% of full load, and it does not fall with activity (idle leaks 0.563 mW in its own logic states, more than full load). So leakage adds about 1.4 points to the alternate ratio and 3.5 points to idle at SS. R15's figures split the same way.
 
 The leakage at SS sits in the LVT cells. A session of its own read R15's tree-stage database with the SS Liberty and summed each cell's leakage without activity (a script outside the repository): LVT flops 0.141 mW (5,338 cells), LVT buffers and inverters 0.110 mW (4,727), other LVT logic 0.126 mW (12,945), RVT cells 0.025 mW (20,503) and SLVT cells 0.015 mW (188). LVT is the base flavour for flops, clock buffers and the spares, and timing repair chose it for most buffers.
+
+By unit, ``tests/power/breakdown.py --corner SS`` on the SAIF files of R15's final run (its sums agree with ``make power``'s within its 0.2% check) puts 0.867 mW of idle's 2.085 mW in the clock tree, 0.258 mW at the ports, 0.170 mW in the lane, 0.154 mW in the crossbar and 0.146 mW in the bank arbiter. In the alternate mask the lane takes 4.021 of 8.639 mW and the clock tree 1.797 mW.
 
 Not done
 --------
 
-- The final database of R15 and any release database have not been measured at SS.
+- Release 1.2's final database, after its ECO rounds, has not been measured at SS in this record (see R16-build.rst).
 - A swap of LVT cells with setup slack to RVT would lower leakage by more than half. A trial on a copy of R15's tree-stage database, outside the flow, took the summed SS leakage from 0.422 to 0.176 mW, but its own timing set-up read +1.3 ps of setup where the tree stage reports +49.8 ps, so its timing figures are not trusted and it is not in the flow. With both ratios met, no change was made.
-- ``tests/power/breakdown.py`` was not run at SS.
-- The margin at SS is 0.6 points for idle and 0.3 points for the alternate mask, against 3.9 and 1.6 points at TT.
+- ``tests/power/breakdown.py`` was run at SS on R15 only, not on R16.
+- The margin at SS on release 1.2 is 0.8 points for idle and 0.4 points for the alternate mask, against 4.2 and 1.8 points at TT.

@@ -94,6 +94,9 @@ CI from a clean clone
    * - 9ddca28
      - 769 s
      - as on d0073ea, on a new machine, with ``NUM_THREADS=4`` beside build R15's third ECO round at 8 threads, lock 3 of 3; the commits since d0073ea change the power script, documents and run records
+   * - 262e352
+     - 977 s
+     - as on 9ddca28, with sign-off's power corner set to SS, at ``NUM_THREADS=4`` beside build R16's detailed routing at 8 threads, lock 3 of 3; no make error in its log, whose exit status was not captured
 
 CI was not run on the commits between 06b6fcd and 52b5bd4. They change documents and add the metal-only ECO stage, whose mk/eco_metal.mk make reads on every run; nothing in ``make ci`` calls it.
 

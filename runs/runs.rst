@@ -393,5 +393,16 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
      - 0 router violations; no sign-off run
      - 13,843
      - 44,386 after ECO round 2
+   * - R16
+     - 4d667b9 (release 1.2), ``make signoff`` from an empty build folder in a clean clone
+     - 1
+     - finish stage; ECO rounds running when recorded
+     - +30.8 global route, +38.9 finish stage, as R13
+     - 0, 0
+     - +6.8 FF after the finish stage, as R13
+     - 0
+     - 663 checker markers after fill, as R13
+     - 13,843
+     - as R13
 
-Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst, P3a and P3 in P3-alternate-mask.rst, R10 in R10-release.rst, C1 to C7 in C-clock-trials.rst, R11 in R11-build.rst, R12 in R12-build.rst, R13 in R13-build.rst (its router checker markers in R13-markers.rst), C9 in C9-delay-removal.rst, C10 to C38 in C10-spare-clock-trials.rst, S1 in S1-spare-build.rst, R14 in R14-build.rst and R15 in R15-build.rst, and the power measurement at SS (P4) in P4-power-corner.rst. The release builds, their times and the CI runs from clean clones are listed in history.rst.
+Records: T0 to T4 are described in T2-trial-placement.rst, R1 in R1-first-back-end.rst, R2 in R2-first-full-pass.rst, R3 in R3-closure.rst, R4 and R5 in R5-clock-tree.rst, R6 in R6-eco-drivers.rst, R7 in R7-clock-split.rst, R8 in R8-tree-trial.rst, R9t and R9 in R9-release.rst, P1 in P1-power-gating.rst, P2 in P2-partial-power.rst, P3a and P3 in P3-alternate-mask.rst, R10 in R10-release.rst, C1 to C7 in C-clock-trials.rst, R11 in R11-build.rst, R12 in R12-build.rst, R13 in R13-build.rst (its router checker markers in R13-markers.rst), C9 in C9-delay-removal.rst, C10 to C38 in C10-spare-clock-trials.rst, S1 in S1-spare-build.rst, R14 in R14-build.rst, R15 in R15-build.rst and R16 in R16-build.rst, and the power measurement at SS (P4) in P4-power-corner.rst. The release builds, their times and the CI runs from clean clones are listed in history.rst.
