@@ -91,7 +91,7 @@ The supply pins are the M9 straps of the block's mesh, 1.6 um wide on a 21.6 um 
      - 3.68, 25.28, 46.88, 68.48, 90.08, 111.68, 133.28
      - y 1.07 to 96.67
 
-The chip's grid must reach every strap of both nets. The drop limit is 3% per rail at SS (18.9 mV at 0.63 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 14.6 mW at full load at SS and 17.7 mW at TT. Sign-off's analysis fed every M9 strap over its whole length and gave 2.22% (14.0 mV at bank 5) on VDD and 2.09% on VSS at SS (release 1.2 built again as R16, after its finish stage), and 1.80% (12.6 mV) and 1.69% at TT on R13. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
+The chip's grid must reach every strap of both nets. The drop limit is 3% per rail at SS (18.9 mV at 0.63 V), and the grid was sized for the register-file macros, which sign-off counts at 8.7 mW each (the statement's 4 mW and their own Liberty power), plus the standard cells, which drew 14.6 mW at full load at SS and 17.7 mW at TT. Sign-off's analysis fed every M9 strap over its whole length and gave 2.22% (14.0 mV at bank 5) on VDD and 2.09% on VSS at SS (release 1.2's final database, built again as R16), and 1.80% (12.6 mV) and 1.69% at TT on R13. The drop with the chip's own feed is open, and in a hierarchy the 3% is shared out between the levels. A feed that reaches the straps only at their ends will see more drop than sign-off's.
 
 Layers
 ------

@@ -67,7 +67,7 @@ What changed:
      - 1.859 mW, 10.5%
      - 1.860 mW, 10.6%
    * - idle, random, upper and alternate masks at SS (limits 15% and 60%)
-     - 14.2%, 59.0%, 58.2%, 59.6% of 14.604 mW (R16)
+     - 14.2%, 59.1%, 58.2%, 59.6% of 14.595 mW (R16)
      - not measured
      - not measured
    * - throughput
@@ -103,7 +103,7 @@ What changed:
      - 1.96 ps
      - 1.24 ps
 
-The TT power figures are ``make power``'s on each release's final database, TT being the only corner that it read before commit d2ff222. The idle and partial-load targets are set at SS. Release 1.2 was built again from its commit as run R16 (runs/R16-build.rst), equal to R13 in every stage stamp and stage figure, and its SS figures are ``make power``'s on a copy of R16's files after the finish stage, before the ECO rounds (runs/P4-power-corner.rst). Releases 1.0 and 1.1 have not been measured at SS. The timing and drop figures are sign-off's, the drop at TT from each release's recorded run and at SS from sign-off's ``power`` and ``ir`` checks on the same R16 copy with ``[power] corner = "SS"``, and the clock skew, insertion delay and lead ``make metrics``'s.
+The TT power figures are ``make power``'s on each release's final database, TT being the only corner that it read before commit d2ff222. The idle and partial-load targets are set at SS. Release 1.2 was built again from its commit as run R16 (runs/R16-build.rst), equal to R13 in every stage stamp and stage figure, and its final database has R13's digest. Its SS figures are ``make power``'s on that database (runs/P4-power-corner.rst). Releases 1.0 and 1.1 have not been measured at SS. The timing and drop figures are sign-off's, the drop at TT from each release's recorded run and at SS from sign-off's ``power`` and ``ir`` checks on the same database with ``[power] corner = "SS"``, and the clock skew, insertion delay and lead ``make metrics``'s.
 
 Release 1.2 keeps the RTL of 86d7832. The locked bench, coverage and mutants pass in both sign-off runs and in CI, with the same surviving mutants as release 1.0 (22, 97 and 106), and ``make proofs`` covers all three. ``make probes`` checks the two fixed architecture properties in every run of the testbench, and all 12 runs pass. Sign-off's bench may not reach inside the design, so its runs print that these monitors did not run. The sign-off ``rtl`` check passes on R13 with 5,241 of 5,246 registers proved and the rest on random cycles. Its fault on merged registers was checked again for this release. tests/tool/rtl_merge, a correct 40-line design whose registers synthesis merges, still gets ``enable[0]``, ``enable[1]`` and ``enable[3]`` reported as different with signoff 1.6d, while all 36 outputs are proved equal. The block has had no such registers since commit cf04fc0.
 

@@ -3,7 +3,7 @@ Power ratios at SS (P4)
 
 The statement of work sets the idle and partial-load ratios among the implementation targets at SS (0.63 V, 100 C), and ``make power`` had judged them at TT. Since commit d2ff222 it reads the kit's SS Liberty for the judged figures and runs TT beside it on the same SAIF files. We measured release 1.2 and build R15 (``make signoff`` from an empty build folder on 3d875e1's stage inputs, meant for release 1.3), each with the testbench's own activity.
 
-Release 1.2's own database (R13) is no longer on the build machine, so the release was built again from its commit 4d667b9 as run R16 (R16-build.rst). Its stage stamps and stage figures equal R13's, and at TT its ratios equal R13's to 0.1 point.
+Release 1.2's own database (R13) is no longer on the build machine, so the release was built again from its commit 4d667b9 as run R16 (R16-build.rst). Its final database has the digest of R13's, byte for byte, and at TT it reads R13's released figures to the microwatt.
 
 Figures
 -------
@@ -13,7 +13,7 @@ Figures
    :widths: 28 18 18 18 18
 
    * - ratio of full load
-     - SS, release 1.2 (R16 after the finish stage)
+     - SS, release 1.2 (R16 final)
      - TT, the same database
      - SS, R15 final
      - SS, R15 detailed routes
@@ -23,7 +23,7 @@ Figures
      - 14.4%
      - 14.3%
    * - random half masks (limit 60%)
-     - 59.0%
+     - 59.1%
      - 57.7%
      - 59.2%
      - 59.1%
@@ -38,31 +38,31 @@ Figures
      - 59.7%
      - 59.7%
    * - full load, standard cells
-     - 14.604 mW
-     - 17.676 mW
+     - 14.595 mW
+     - 17.662 mW
      - 14.469 mW
      - 14.472 mW
 
 R13's final database, as released, read 10.8%, 57.7%, 56.9% and 58.2% of 17.662 mW at TT. R15's tree-stage database, on placement estimates, read 14.9%, 59.4%, 58.6% and 59.9% at SS, and a copy of its files after ECO round 2 read within 0.1 point of its final database.
 
-Both ratios meet their limits at SS on every database measured, with less margin than at TT: on release 1.2, 0.8 points for idle and 0.4 points for the alternate mask. The R16 figures are from a copy of the final files taken when the finish stage had ended and the first ECO round began, since the ECO rounds route the whole die again and had not ended when this record was written. On R13 the second ECO round changed one cell, and the first round's log was overwritten (R13-build.rst).
+Both ratios meet their limits at SS on every database measured, with less margin than at TT: on release 1.2, 0.8 points for idle and 0.4 points for the alternate mask. The R16 figures are from a copy of its final files taken when its second ECO round ended, whose ``6_final.odb`` digest equals R13's (R16-build.rst). A copy taken after the finish stage, before the ECO rounds, read 14.2%, 59.0%, 58.2% and 59.6% of 14.604 mW.
 
 From ``make power``'s report on that copy (tests/power/run_power.py of d2ff222 with the database, netlist and SPEF named):
 
 ::
 
     corner        SS, judged
-    full load      14.604 mW in standard cells (internal 8.043, switching 6.109, leakage 0.452 mW)
-    idle            2.073 mW in standard cells (internal 0.974, switching 0.535, leakage 0.563 mW)
-    partial load    8.623 mW in standard cells (internal 4.719, switching 3.441, leakage 0.462 mW)
-    upper half      8.505 mW in standard cells (internal 4.642, switching 3.397, leakage 0.466 mW)
-    alternate       8.697 mW in standard cells (internal 4.757, switching 3.477, leakage 0.463 mW)
+    full load      14.595 mW in standard cells (internal 8.043, switching 6.097, leakage 0.454 mW)
+    idle            2.075 mW in standard cells (internal 0.974, switching 0.535, leakage 0.566 mW)
+    partial load    8.618 mW in standard cells (internal 4.719, switching 3.434, leakage 0.465 mW)
+    upper half      8.501 mW in standard cells (internal 4.642, switching 3.391, leakage 0.468 mW)
+    alternate       8.692 mW in standard cells (internal 4.757, switching 3.470, leakage 0.465 mW)
     idle/full     14.2% (limit 15% at SS) PASS
-    partial/full  59.0% (limit 60% at SS) PASS
+    partial/full  59.1% (limit 60% at SS) PASS
     upper/full    58.2% (limit 60% at SS) PASS
     alternate/full 59.6% (limit 60% at SS) PASS
     corner        TT, typical, recorded only
-    full load      17.676 mW in standard cells (internal 9.750, switching 7.879, leakage 0.047 mW)
+    full load      17.662 mW in standard cells (internal 9.751, switching 7.865, leakage 0.047 mW)
     PASS power
 
 On R15 after ECO round 2, the run with ``--toggle-all idle``, which replaces the idle activity by every pin toggling each cycle, failed as it should, with the SS ratio judged and the TT ratio only reported:
@@ -76,7 +76,7 @@ On R15 after ECO round 2, the run with ``--toggle-all idle``, which replaces the
 Cause
 -----
 
-The dynamic parts of the ratios are the same at both corners. On R16 the alternate mask's internal and switching power is 58.2% of full load's at SS and 58.1% at TT, and idle's is 10.7% and 10.5%. Leakage is what moves the ratios. It is 0.047 mW at TT and 0.452 mW at SS, about 3% of full load, and it does not fall with activity (idle leaks 0.563 mW in its own logic states, more than full load). So leakage adds about 1.4 points to the alternate ratio and 3.5 points to idle at SS. R15's figures split the same way.
+The dynamic parts of the ratios are the same at both corners. On R16 the alternate mask's internal and switching power is 58.2% of full load's at SS and 58.1% at TT, and idle's is 10.7% and 10.5%. Leakage is what moves the ratios. It is 0.047 mW at TT and 0.454 mW at SS, about 3% of full load, and it does not fall with activity (idle leaks 0.566 mW in its own logic states, more than full load). So leakage adds about 1.4 points to the alternate ratio and 3.5 points to idle at SS. R15's figures split the same way.
 
 The leakage at SS sits in the LVT cells. A session of its own read R15's tree-stage database with the SS Liberty and summed each cell's leakage without activity (a script outside the repository): LVT flops 0.141 mW (5,338 cells), LVT buffers and inverters 0.110 mW (4,727), other LVT logic 0.126 mW (12,945), RVT cells 0.025 mW (20,503) and SLVT cells 0.015 mW (188). LVT is the base flavour for flops, clock buffers and the spares, and timing repair chose it for most buffers.
 
@@ -85,7 +85,6 @@ By unit, ``tests/power/breakdown.py --corner SS`` on the SAIF files of R15's fin
 Not done
 --------
 
-- Release 1.2's final database, after its ECO rounds, has not been measured at SS in this record (see R16-build.rst).
 - A swap of LVT cells with setup slack to RVT would lower leakage by more than half. A trial on a copy of R15's tree-stage database, outside the flow, took the summed SS leakage from 0.422 to 0.176 mW, but its own timing set-up read +1.3 ps of setup where the tree stage reports +49.8 ps, so its timing figures are not trusted and it is not in the flow. With both ratios met, no change was made.
 - ``tests/power/breakdown.py`` was run at SS on R15 only, not on R16.
 - The margin at SS on release 1.2 is 0.8 points for idle and 0.4 points for the alternate mask, against 4.2 and 1.8 points at TT.

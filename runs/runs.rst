@@ -396,12 +396,12 @@ Each row is one flow run of the block. WNS and TNS are setup slack at SS with sc
    * - R16
      - 4d667b9 (release 1.2), ``make signoff`` from an empty build folder in a clean clone
      - 1
-     - finish stage; ECO rounds running when recorded
-     - +30.8 global route, +38.9 finish stage, as R13
+     - final after two of three ECO rounds; stopped by the end of the session
+     - +30.8 global route, +38.9 finish stage, +38.5 after ECO round 2, as R13
      - 0, 0
-     - +6.8 FF after the finish stage, as R13
+     - +6.8 FF after ECO round 2, as R13
      - 0
-     - 663 checker markers after fill, as R13
+     - 0 router violations; final odb digest equal to R13's
      - 13,843
      - as R13
 
