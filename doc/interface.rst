@@ -356,7 +356,7 @@ Write-pending is set for the destination pair (``dst`` and ``dst+1``) of an issu
 Completion
 ----------
 
-``cmpl_valid`` pulses once for every accepted operation, with its tag and flags. An arithmetic or reserved operation completes after its last register write. A read-out completes after its last beat has been taken. At most one completion is signalled per cycle, and completions wait in a queue when two are due together. Arithmetic and reserved operations complete in dispatch order among themselves, and at least two cycles apart. A read-out held by ``rdout_ready`` may complete after arithmetic operations dispatched behind it. Tags are not interpreted, and thread control may reuse a tag once its completion has been seen.
+``cmpl_valid`` pulses once for every accepted operation, with its tag and flags. An arithmetic or reserved operation completes after its last register write. A read-out completes after its last beat has been taken. At most one completion is signalled per cycle, and completions wait in a queue when two are due together. Arithmetic and reserved operations complete in dispatch order among themselves. Their completions fall due at least two cycles apart, but one that waits in the queue behind read-out completions can be signalled in the cycle after the previous one. A read-out held by ``rdout_ready`` may complete after arithmetic operations dispatched behind it. Tags are not interpreted, and thread control may reuse a tag once its completion has been seen.
 
 Fill
 ----
@@ -567,7 +567,7 @@ An access to ``INSTR_COUNT`` or ``FLAGS`` is sorted against a core reset by its 
    * - setup phase within ``L`` after ``t_rise``
      - either the error or a normal response
    * - setup phase within ``L`` after ``rst_apb_n`` rises, while ``rst_core_n`` is low
-     - either the error or a normal response
+     - either the error or a normal response, also where a row above gives the error
    * - any other
      - a normal response
 
