@@ -97,6 +97,9 @@ CI from a clean clone
    * - 262e352
      - 977 s
      - as on 9ddca28, with sign-off's power corner set to SS, at ``NUM_THREADS=4`` beside build R16's detailed routing at 8 threads, lock 3 of 3; no make error in its log, whose exit status was not captured
+   * - 4075dda
+     - 1142 s
+     - as on 262e352, at ``NUM_THREADS=4`` with nothing else running, lock 3 of 3, exit status 0; the commits since 262e352 change documents and run records only
 
 CI was not run on the commits between 06b6fcd and 52b5bd4. They change documents and add the metal-only ECO stage, whose mk/eco_metal.mk make reads on every run; nothing in ``make ci`` calls it.
 
